@@ -1,0 +1,44 @@
+{
+  "top": "xdp_encoder",
+  "files": [
+    "rtl/xdp_sync.sv",
+    "rtl/xdp_reset_sync.sv",
+    "rtl/xdp_clock_gate.sv",
+    "rtl/xdp_sram_256x256.sv",
+    "rtl/xdp_sram_64x256.sv",
+    "rtl/xdp_sram_32x46.sv",
+    "rtl/xdp_reg_cdc.sv",
+    "rtl/xdp_regs.sv",
+    "rtl/xdp_ingress.sv",
+    "rtl/xdp_dispatch.sv",
+    "rtl/xdp_lane.sv",
+    "rtl/xdp_pending.sv",
+    "rtl/xdp_parity_store.sv",
+    "rtl/xdp_close.sv",
+    "rtl/xdp_readout.sv",
+    "rtl/xdp_spill.sv",
+    "rtl/xdp_encoder.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.9375, "target_ns": 0.9375},
+    {"port": "fw_clk", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "fw_rst_n", "active": "low"}],
+  "bench": {
+    "top": "xdp_tb",
+    "files": ["tb/xdp_model_pkg.sv", "tb/xdp_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/xdp_model_pkg.sv",
+  "macros": ["fakeram7_256x256", "fakeram7_64x256", "fakeram_32x46"],
+  "platform": "asap7",
+  "flow": {"config": "flow/setup.tcl", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_cycles_per_block", "claimed": 2.0},
+  "lineage": {"kind": "own", "documents": ["Design and Verification of High-performance LDPC Encoder IP Core"]}
+}

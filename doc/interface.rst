@@ -1,0 +1,475 @@
+.. ===========================================================================
+.. interface.rst
+.. Ports, registers and commands of xdp_encoder
+.. ===========================================================================
+
+==============================
+xdp_encoder interface
+==============================
+
+1 Conventions
+=============
+
+Every port except the register port is synchronous to ``clk``. The register
+port (``reg_*``) is synchronous to ``fw_clk``. A valid/ready transfer takes
+place at a rising edge at which both valid and ready are high. A source holds
+valid and every field stable until the transfer. Bit 0 of a bus is its least
+significant bit. A 256-bit block is sent as two 128-bit beats, bits 127:0
+first.
+
+2 Ports
+=======
+
+2.1 Clocks, resets and test
+---------------------------
+
+The clock, reset and test ports are listed below.
+
+============  ===  =====  ==========================================================
+Port          Dir  Width  Description
+============  ===  =====  ==========================================================
+clk           in   1      Core and AXI4 clock, 1066.67 MHz (0.9375 ns)
+rst_n         in   1      Core and AXI4 reset, active low, asynchronous to ``clk``
+fw_clk        in   1      Firmware clock, 400 MHz, asynchronous to ``clk``
+fw_rst_n      in   1      Firmware-domain reset, active low, asynchronous
+scan_mode     in   1      1 in scan test, bypasses the reset synchronizers
+scan_en       in   1      Scan shift enable, also the test enable of every clock gate
+scan_in       in   16     Scan chain inputs
+scan_out      out  16     Scan chain outputs
+============  ===  =====  ==========================================================
+
+2.2 Write stream in
+-------------------
+
+The write stream carries data units from the host write buffer. A data unit
+is 256 consecutive beats of one column of one stripe. Units are never
+interleaved. ``wr_slot`` and ``wr_column`` are taken from the first beat of a
+unit, and the unit ends at the beat with ``wr_last`` high.
+
+============  ===  =====  ==========================================================
+Port          Dir  Width  Description
+============  ===  =====  ==========================================================
+wr_valid      in   1      Beat valid
+wr_ready      out  1      Beat accepted when high with ``wr_valid``, registered
+wr_data       in   128    Beat data
+wr_last       in   1      Last beat of the unit (beat 255)
+wr_slot       in   2      Stripe slot of the unit
+wr_column     in   5      Data column of the unit in its stripe (0 to 27)
+============  ===  =====  ==========================================================
+
+2.3 Pass-through out
+--------------------
+
+Every accepted beat leaves on the pass-through port unchanged, with its own
+``last``, ``slot`` and ``column``, whatever happens to its parity updates.
+
+============  ===  =====  ==========================================================
+Port          Dir  Width  Description
+============  ===  =====  ==========================================================
+pt_valid      out  1      Beat valid, registered
+pt_ready      in   1      Channel fabric accepts the beat
+pt_data       out  128    ``wr_data`` of the beat
+pt_last       out  1      ``wr_last`` of the beat
+pt_slot       out  2      ``wr_slot`` of the beat
+pt_column     out  5      ``wr_column`` of the beat
+============  ===  =====  ==========================================================
+
+A beat accepted at clock edge t is driven on ``pt_*`` from edge t + 3
+(L = 3) whenever the pass-through buffer is empty, which it is while
+``pt_ready`` stays high. When ``pt_ready`` is low with ``pt_valid`` high, the
+presented beat holds, ``wr_ready`` falls, the beats in flight collect in the
+pass-through buffer, and ``wr_ready`` rises again only once that buffer has
+drained. No beat is dropped, duplicated or reordered. Update-path stalls,
+bank conflicts and spills never change L.
+
+2.4 Parity out
+--------------
+
+The parity port carries the solved parity units of a closed stripe, unit 0
+first. A unit is 256 beats, beat 2k holding bits 127:0 of block k and beat
+2k + 1 bits 255:128.
+
+============  ===  =====  ==========================================================
+Port          Dir  Width  Description
+============  ===  =====  ==========================================================
+pr_valid      out  1      Beat valid, registered
+pr_ready      in   1      Channel fabric accepts the beat
+pr_data       out  128    Parity beat
+pr_last       out  1      Beat 255 of the parity unit
+pr_slot       out  2      Slot of the stripe
+pr_unit       out  2      Parity unit index (0 to m - 1)
+============  ===  =====  ==========================================================
+
+2.5 AXI4 master
+---------------
+
+The AXI4 port spills parity units to DRAM and refills them. It is a subset of
+AXI4 with one ID. The signals that it leaves out take the default values of
+the AMBA AXI4 specification at the interconnect: AxSIZE is 32 bytes (5),
+AxBURST is INCR, WSTRB is all ones, AxCACHE, AxPROT, AxLOCK and AxQOS are 0.
+Every burst is 16 beats (``axi_awlen`` and ``axi_arlen`` are 15) of 512
+bytes, aligned to 512 bytes, so no burst crosses a 4 KiB boundary. ``rst_n``
+is the interface's ARESETn, and the DRAM controller's port for this master is
+reset with it.
+
+============  ===  =====  ==========================================================
+Port          Dir  Width  Description
+============  ===  =====  ==========================================================
+axi_awvalid   out  1      Write address valid
+axi_awready   in   1      Write address ready
+axi_awaddr    out  40     Write burst byte address
+axi_awlen     out  8      Burst length minus one, always 15
+axi_wvalid    out  1      Write data valid
+axi_wready    in   1      Write data ready
+axi_wdata     out  256    Write data, one block
+axi_wlast     out  1      Last beat of the burst
+axi_bvalid    in   1      Write response valid
+axi_bready    out  1      Write response ready
+axi_bresp     in   2      Write response, OKAY is 0
+axi_arvalid   out  1      Read address valid
+axi_arready   in   1      Read address ready
+axi_araddr    out  40     Read burst byte address
+axi_arlen     out  8      Burst length minus one, always 15
+axi_rvalid    in   1      Read data valid
+axi_rready    out  1      Read data ready
+axi_rdata     in   256    Read data, one block
+axi_rresp     in   2      Read response, OKAY is 0
+axi_rlast     in   1      Last beat of the burst
+============  ===  =====  ==========================================================
+
+Write bursts are issued in address order, and write data follows the order
+of the addresses. Up to four write bursts and four read bursts may be
+outstanding. The slave may return read bursts in order only (one ID).
+
+2.6 Register port
+-----------------
+
+The register port is a four-phase request/acknowledge handshake on
+``fw_clk``. Firmware raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
+``reg_wdata`` stable. The block completes the access and raises ``reg_ack``,
+with ``reg_rdata`` stable for a read. Firmware then drops ``reg_req``, and the
+block drops ``reg_ack``. ``reg_we``, ``reg_addr`` and ``reg_wdata`` must stay
+stable while ``reg_req`` is high, and ``reg_rdata`` stays stable while
+``reg_ack`` is high. Firmware raises ``reg_req`` again only after it has seen
+``reg_ack`` low.
+
+============  ===  =====  ==========================================================
+Port          Dir  Width  Description
+============  ===  =====  ==========================================================
+reg_req       in   1      Access request
+reg_ack       out  1      Access complete, registered
+reg_we        in   1      1 for a write
+reg_addr      in   12     Byte address, bits 1:0 ignored
+reg_wdata     in   32     Write data
+reg_rdata     out  32     Read data, valid while ``reg_ack`` is high after a read
+reg_irq       out  1      Interrupt, high while any enabled event bit is set
+============  ===  =====  ==========================================================
+
+3 Registers
+===========
+
+3.1 Map
+-------
+
+The registers are listed below. Addresses that are not listed read as zero,
+and writes to them complete with no effect. Reserved bits read as zero.
+
+=======  ===============  ======  ===================================================
+Address  Name             Access  Description
+=======  ===============  ======  ===================================================
+0x000    ID               RO      0x5844_5031
+0x004    STATUS           RO      Engine and table state
+0x008    EVENT            W1C     Completion and error events
+0x00C    IRQ_ENABLE       RW      Enables of the EVENT bits on ``reg_irq``
+0x010    COMMAND          WO      Slot command, reads as zero
+0x018    SPILL_ADDR_LO    RW      Spill address bits 31:12 in bits 31:12
+0x01C    SPILL_ADDR_HI    RW      Spill address bits 39:32 in bits 7:0
+0x020    PROFILE0         RW      Profile 0 parity structure
+0x024    PROFILE1         RW      Profile 1 parity structure
+0x030    TABLE_DATA_LO    RW      Table word bits 31:0
+0x034    TABLE_DATA_HI    RW      Table word bits 45:32 in bits 13:0
+0x038    TABLE_CTRL       WO      Table write or read, reads as zero
+0x040    SLOT0_CFG        RW      Slot 0 profile, n and m
+0x044    SLOT0_MASK       RW      Slot 0 received-column mask
+0x048    SLOT0_STATUS     RO      Slot 0 state
+0x04C    SLOT0_ERROR      W1C     Slot 0 error bits
+0x050    SLOT1_*                  Slot 1, as slot 0
+0x060    SLOT2_*                  Slot 2, as slot 0
+0x070    SLOT3_*                  Slot 3, as slot 0
+=======  ===============  ======  ===================================================
+
+Every register resets to zero on a core reset, except ID.
+
+3.2 STATUS
+----------
+
+=====  =============  =======================================================
+Bits   Field          Description
+=====  =============  =======================================================
+0      close_busy     The close engine is solving or reading out a stripe
+1      spill_busy     The spill engine is evicting or refilling a stripe
+31:2   reserved
+=====  =============  =======================================================
+
+3.3 EVENT and IRQ_ENABLE
+------------------------
+
+An event bit is set by the hardware and cleared by writing 1 to it. When the
+hardware sets a bit in the same cycle as firmware clears it, the bit stays
+set. ``reg_irq`` is high while ``EVENT & IRQ_ENABLE`` is not zero, and is low
+while the core domain is in reset.
+
+=====  ==============  ======================================================
+Bits   Field           Set when
+=====  ==============  ======================================================
+3:0    close_done      Slot s (bit s) has been closed and read out
+7:4    evict_done      Slot 4 + s: eviction of slot s has ended, good or not
+11:8   refill_done     Slot 8 + s: refill of slot s has ended, good or not
+15:12  slot_error      Any bit of SLOTs_ERROR is set by the hardware
+16     cmd_refused     A command or SLOTs_MASK write was refused
+17     table_refused   A table write or PROFILE write was refused
+31:18  reserved
+=====  ==============  ======================================================
+
+3.4 COMMAND
+-----------
+
+=====  ========  =============================================================
+Bits   Field     Description
+=====  ========  =============================================================
+2:0    op        1 OPEN, 2 CLOSE, 3 EVICT, 4 REFILL, 5 RELEASE; others refused
+5:4    slot      Slot of the command
+31:6   reserved
+=====  ========  =============================================================
+
+The commands are described in section 4. A refused command changes nothing
+but sets ``cmd_refused``.
+
+3.5 PROFILEp
+------------
+
+=====  ======  ===============================================================
+Bits   Field   Description
+=====  ======  ===============================================================
+7:0    b       Shift of parity column 0 in rows 0 and m - 1 (m of 3 or 4)
+9:8    x       Row of the unshifted entry of parity column 0 (1 to m - 2)
+31:10  reserved
+=====  ======  ===============================================================
+
+A write to PROFILEp while a slot that uses profile p is not IDLE is refused,
+leaves the register unchanged and sets ``table_refused``.
+
+3.6 Code tables
+---------------
+
+Each profile has a table of 32 words of 46 bits, one word for each data
+column. Word bits 43:0 hold four entries of 11 bits; entry e occupies bits
+11e + 10 to 11e. Bit 44 is the even parity of bits 21:0 and bit 45 the even
+parity of bits 43:22, so that each half with its parity bit has an even
+number of ones. The hardware computes both parity bits on a write.
+
+=============  ========  ====================================================
+Entry bits     Field     Description
+=============  ========  ====================================================
+10             valid     Entry in use
+9:8            unit      Parity unit u
+7:0            shift     Circulant shift s
+=============  ========  ====================================================
+
+TABLE_CTRL starts one table access with the data in TABLE_DATA_LO and
+TABLE_DATA_HI.
+
+=====  ============  =========================================================
+Bits   Field         Description
+=====  ============  =========================================================
+4:0    column        Table word (data column)
+8      profile       Table of profile 0 or 1
+12     read          0 writes the word, 1 reads it into TABLE_DATA_LO and _HI
+16     flip_parity   Write both parity bits inverted (test of the error path)
+31:17  reserved
+=====  ============  =========================================================
+
+A write of a word with two valid entries that name the same unit, or a write
+to the table of a profile that a slot not IDLE uses, is refused: nothing is
+written and ``table_refused`` is set. A read returns all 46 bits, parity
+included, in TABLE_DATA_LO and TABLE_DATA_HI bits 13:0. The register access
+that writes TABLE_CTRL is acknowledged after the table access is done.
+
+3.7 SLOTs_CFG, SLOTs_MASK, SLOTs_STATUS, SLOTs_ERROR
+----------------------------------------------------
+
+SLOTs_CFG holds the geometry that OPEN and REFILL take into the slot. Writing
+it at any time is allowed and changes nothing until the next OPEN or REFILL.
+
+=====  ========  =============================================================
+Bits   Field     Description
+=====  ========  =============================================================
+0      profile   Code profile 0 or 1
+12:8   n         Data unit count, 1 to 28
+18:16  m         Parity unit count, 1 to 4
+=====  ========  =============================================================
+
+SLOTs_MASK bits 27:0 read the slot's received-column mask, bit d for column
+d. OPEN clears it, a unit that is accepted sets its column's bit, and EVICT
+leaves it as it was, so firmware can read it after an eviction. A write loads
+the mask into the slot and is allowed only while the slot is IDLE or FAILED;
+otherwise it is refused and sets ``cmd_refused``. A refill keeps the mask
+that stands in the slot, so firmware writes the mask it read at eviction
+before it issues REFILL.
+
+SLOTs_STATUS:
+
+=====  ============  =========================================================
+Bits   Field         Description
+=====  ============  =========================================================
+2:0    state         0 IDLE, 1 OPEN, 2 CLOSING, 3 EVICTING, 4 REFILLING, 5 FAILED
+7:4    written       Written bit of each parity unit
+8      stopping      CLOSE or EVICT accepted, new units are refused
+9      damaged       A malformed unit was received since OPEN
+31:10  reserved
+=====  ============  =========================================================
+
+SLOTs_ERROR (write 1 to clear):
+
+=====  ===============  ======================================================
+Bits   Field            Set when
+=====  ===============  ======================================================
+0      not_open         A unit arrived for the slot while it accepted none
+1      column_range     A unit's column was n or more
+2      column_repeat    A unit's column was already in the mask
+3      table_parity     A table word read for a unit failed its parity check
+4      unit_length      A unit ended on a beat other than 255, or ran past it
+5      spill            An AXI4 response other than OKAY during EVICT or REFILL
+6      close_refused    CLOSE was refused because of the mask or damage
+31:7   reserved
+=====  ===============  ======================================================
+
+4 Commands and slot states
+==========================
+
+A slot is in one of the states IDLE, OPEN, CLOSING, EVICTING, REFILLING and
+FAILED. A core reset puts every slot in IDLE and clears its mask, written
+bits, stopping and damaged flags.
+
+The commands and their effect are listed below.
+
+=======  ===============  ===================================================
+Command  Accepted in      Effect
+=======  ===============  ===================================================
+OPEN     IDLE, FAILED     Takes profile, n and m from SLOTs_CFG, clears the
+                          mask, written bits and damaged flag, goes to OPEN.
+                          Refused if n is not 1 to 28 or m not 1 to 4.
+CLOSE    OPEN             Refused, with ``close_refused``, unless all n
+                          columns are in the mask and the slot is not
+                          damaged. Sets stopping, waits until the slot is
+                          quiet, solves the parity part, sends units 0 to
+                          m - 1 on the parity port and goes to IDLE with
+                          ``close_done``.
+EVICT    OPEN             Sets stopping, waits until the slot is quiet,
+                          writes units 0 to m - 1 to DRAM and goes to IDLE
+                          with ``evict_done``. On an error response it goes
+                          back to OPEN with its parity, sets ``spill`` and
+                          ``evict_done``.
+REFILL   IDLE, FAILED     Takes profile, n and m from SLOTs_CFG, keeps the
+                          mask, goes to REFILLING, reads units 0 to m - 1
+                          from DRAM into the banks, sets all written bits and
+                          goes to OPEN with ``refill_done``. On an error
+                          response it goes to FAILED, sets ``spill`` and
+                          ``refill_done``.
+RELEASE  OPEN, FAILED     Goes to IDLE. Refused unless the slot is quiet.
+=======  ===============  ===================================================
+
+A slot is quiet when it has no unit in progress and no update that has been
+dispatched but not written back. CLOSE and EVICT are accepted while a unit of
+the slot is still arriving. The unit finishes, its updates are written back,
+and only then does the pass start. A unit whose first beat is accepted after
+the cycle in which CLOSE or EVICT is executed is refused (``not_open``).
+
+EVICT and REFILL take the spill address from SPILL_ADDR_LO and SPILL_ADDR_HI
+in the cycle in which the command is executed. Parity unit u, block k lies at
+byte address ``SPILL_ADDR + 4096 u + 32 k``. Eviction sends zeros for a unit
+whose written bit is clear.
+
+One close engine and one spill engine serve the four slots. A command that
+finds its engine busy is accepted and waits in its state. Waiting slots are
+served in order of their slot number, lowest first.
+
+5 Data units
+============
+
+A unit is accepted for parity when, at its first beat, its slot is OPEN or
+REFILLING and not stopping, its column is below n, and its column is not in
+the mask. Its column's bit is then set in the mask in the cycle after that
+beat. Otherwise the unit passes through, its updates are dropped and one of
+``not_open``, ``column_range`` or ``column_repeat`` is set, in that order of
+precedence. A unit for a REFILLING slot waits in the update FIFO until the
+refill ends, so ``wr_ready`` may stay low for the whole refill.
+
+A unit ends at the beat with ``wr_last`` high. If that beat is not beat 255
+of the unit, or beat 255 is not marked last, the unit is malformed:
+``unit_length`` is set, the slot is marked damaged, and CLOSE is refused
+until the slot is opened again. Beats past beat 255 pass through with no
+update. After a core reset in the middle of a unit, the rest of that unit
+starts a new unit, which finds its slot IDLE and is refused.
+
+The table word of the unit's column is read once, at the unit's first block.
+Entries that are not valid, and entries whose unit is m or more, give no
+update. If the word fails its parity check, every update of the unit is
+dropped and ``table_parity`` is set.
+
+6 Where requests meet
+=====================
+
+The outcome where two requests meet on one address or resource is listed
+below.
+
+=================================  ==========================================
+Case                               Outcome
+=================================  ==========================================
+Table write and a unit's table     The write is refused if any slot not IDLE
+read of the same profile           uses the profile, so the two never meet.
+                                   A table read by firmware of a profile in
+                                   use waits for a free table cycle.
+Background access and lane         Lane reads and write-backs own their
+access to one bank                 cycles. A background request that has
+                                   waited 16 cycles takes a lane read's cycle
+                                   if a pending entry is free; that update is
+                                   finished by the pending buffer. Results
+                                   are the same in every order.
+Two displacements in one cycle     Granted only while enough pending entries
+                                   are unreserved; the others wait.
+Pending update and a new update    The new update waits at dispatch until
+of the same bank row               the pending one is written back.
+CLOSE or EVICT and updates in      The pass starts only when the slot is
+flight                             quiet.
+Column already received            Dropped, ``column_repeat``.
+Unit for a REFILLING slot          Waits until the refill ends.
+EVENT bit set and cleared in one   Stays set.
+cycle
+Firmware and hardware write of     A SLOTs_MASK write is refused unless the
+SLOTs_MASK                         slot is IDLE or FAILED, so none meet.
+AXI4 error response                See EVICT and REFILL in section 4.
+Core reset alone (``rst_n``)       Handshake outputs fall one cycle before
+                                   the core logic is reset, so no transfer
+                                   completes into logic in reset. Every slot
+                                   goes to IDLE, written bits and masks clear,
+                                   AXI4 bursts end at both ends. Table and
+                                   bank contents stay but are not trusted.
+                                   A register request in progress completes
+                                   after the reset ends.
+Firmware reset alone               The register port returns to idle,
+(``fw_rst_n``)                     ``reg_ack`` and ``reg_irq`` fall, and the
+                                   handshake waits until the core has dropped
+                                   its side before it takes a new request. A
+                                   request that the core has executed stays
+                                   executed. The core domain is unaffected.
+=================================  ==========================================
+
+7 Reset timing
+==============
+
+Both resets are synchronized to their clock for assertion and release. The
+ports of a domain see its reset two edges after the reset input is sampled
+low, and the logic behind them one edge later. Release is in the same order.
+A reset pulse must be at least four cycles of its clock. In scan mode the
+synchronizers are bypassed.

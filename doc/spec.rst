@@ -1,0 +1,285 @@
+.. ===========================================================================
+.. spec.rst
+.. Specification of the cross-die parity encoder
+.. ===========================================================================
+
+================================
+xdp_encoder specification
+================================
+
+1 Design
+========
+
+``xdp_encoder`` computes the parity units of a flash stripe while the
+stripe's data units stream from the host write buffer to the flash channel
+fabric. Data passes through unchanged with a fixed latency of three cycles.
+Each 256-bit block of a data unit is rotated by a circulant shift and XORed
+into up to four parity accumulators, which are held in eight single-port
+256 x 256 banks. When firmware closes a stripe, a sequenced shift-XOR pass
+solves the dual-diagonal part of the code, and the parity units are read out
+on their own stream. A spill engine moves stripes between the banks and DRAM
+over a 256-bit AXI4 master port, so that firmware can keep more stripes open
+than the four that the banks hold.
+
+The block is flat. Everything except the firmware side of the register port
+runs on ``clk`` at 1066.67 MHz (0.9375 ns), which is one eighth of the
+LPDDR5X-8533 data rate and the clock of the DRAM controller's port. The
+firmware clock ``fw_clk`` (400 MHz) is asynchronous to ``clk``. Ports and
+registers are specified in the interface document (xdp_encoder interface,
+sections 2 and 3).
+
+2 Code
+======
+
+2.1 Stripes and codewords
+-------------------------
+
+A stripe has n data units (1 to 28) and m parity units (1 to 4). A unit is
+4 KiB, that is 128 blocks of 256 bits. Block k of every unit of a stripe
+belongs to codeword k, so a stripe holds 128 interleaved codewords of
+(n + m) x 256 bits. Bit i of a block is bit i of the 256-bit word formed by
+its two beats, the first beat holding bits 127:0.
+
+2.2 Circulants
+--------------
+
+The parity-check matrix H has m block rows (one for each parity unit) and
+n + m block columns (the data columns, then the parity columns). Each entry
+is zero or a circulant ``Q^s``, the 256 x 256 identity matrix with its ones
+moved s places to the right, so that row r has its one in column
+(r + s) mod 256. Applied to a block v, it gives the rotation
+
+.. code-block:: text
+
+   rot(v, s)[i] = v[(i + s) mod 256]        that is, v rotated right by s
+
+A data column's entries come from its table word (interface section 3.6):
+valid entry (u, s) of column d puts ``Q^s`` in row u.
+
+2.3 Parity part
+---------------
+
+The parity columns have the following form. For m = 1, parity column 0 has
+``Q^0`` in row 0. For m = 2, parity column 0 has ``Q^0`` in rows 0 and 1, and
+parity column 1 has ``Q^0`` in row 1. For m = 3 and 4, parity column 0 has
+``Q^b`` in rows 0 and m - 1 and ``Q^0`` in row x, and parity column j (1 to
+m - 1) has ``Q^0`` in rows j - 1 and j. b and x come from the stripe's
+profile register, with 1 <= x <= m - 2.
+
+2.4 Encoding
+------------
+
+For block k, the accumulator of parity unit u is
+
+.. code-block:: text
+
+   acc[u][k] = XOR over data columns d with entry (u, s) of rot(data[d][k], s)
+
+and the parity blocks follow from ``H c = 0``:
+
+.. code-block:: text
+
+   m = 1:    p0 = acc0
+   m = 2:    p0 = acc0,  p1 = acc0 ^ acc1
+   m >= 3:   p0 = acc0 ^ acc1 ^ ... ^ acc(m-1)
+             p1 = acc0 ^ rot(p0, b)
+             p(i+1) = acc(i) ^ p(i) ^ (i == x ? p0 : 0)     for i = 1 to m - 2
+
+The reference model computes the parity this way and, independently, checks
+every finished codeword against the full H, so an error in the solve is not
+hidden by the same error in the model.
+
+3 Data path
+===========
+
+3.1 Units
+---------
+
+The block is made of the units below. Sizes are from the first synthesis,
+recorded in the run table.
+
+==================  =====================================================
+Module              Contents
+==================  =====================================================
+xdp_ingress         Input register, pass-through pipe and buffer, block
+                    assembly, unit checks, update FIFO
+xdp_dispatch        Table macros, table read and check, update
+                    scheduling over the lanes, outstanding counts
+xdp_lane            Two-stage 256-bit rotator, read register, XOR, result
+xdp_pending         Four entries of rotated data with their own read,
+                    XOR and write-back path
+xdp_parity_store    Eight bank wrappers, bank arbiters, read and write
+                    crossbars, background ports
+xdp_close           Stripe solve: accumulator registers, rotator, XOR chain
+xdp_readout         Two-macro block buffer, 256-to-128 converter, parity
+                    port
+xdp_spill           AXI4 master, two evict and two refill macros
+xdp_regs            Register file, slot contexts, command sequencing
+xdp_reg_cdc         Firmware-side port and the request/acknowledge crossing
+==================  =====================================================
+
+LANES is 2. One lane can't carry a weight-4 column at one block every two
+cycles, and a third lane would serve no update, because a block takes two
+beats and a column has at most four updates. The rate is one block every
+max(2, ceil(w / 2)) cycles for a column of weight w, so every legal table
+sustains one block every two cycles.
+
+3.2 Bank map
+------------
+
+Accumulator ``acc[u][k]`` of slot s lies in bank ``2u + k[0]`` at row
+``64 s + k[6:1]``. The four updates of a block go to four different banks,
+and consecutive blocks use the other four. Background traffic for one block
+index touches at most m banks.
+
+3.3 Update pipeline
+-------------------
+
+The pipeline is timed from C0, the cycle at whose end the block's second
+beat is accepted. Unit u runs on lane u mod 2 in group u div 2, so each bank
+sees lane reads and write-backs at fixed offsets from C0, whatever order the
+table word lists its entries in. Group A holds units 0 and 1 and group B
+units 2 and 3.
+
+======  ================================================  ===================================
+Cycle   Group A                                           Group B
+======  ================================================  ===================================
+C1      block at FIFO head, rotator stage 1, bank         --
+        address from the registered grant
+C2      bank read, 8-to-1 select into the read            rotator stage 1, bank address
+        register, rotator stage 2
+C3      XOR into the result register                      bank read into read register,
+                                                          rotator stage 2
+C4      write-back through the write crossbar             XOR
+C5      --                                                write-back
+======  ================================================  ===================================
+
+Write-back ends in C5, one cycle inside the limit of six. Two blocks that use
+the same bank are at least four cycles apart, so lane accesses never collide
+with each other or with their own write-backs.
+
+While a unit's written bit is clear, the update XORs the rotated data with
+zero in place of the bank data. The bit is sampled when the update is
+dispatched and travels with it, through the lane or the pending buffer, so a
+retried update never sees a bit that was set after it left dispatch. The
+bit is set once the last block of the first unit that touches the parity unit
+has been dispatched.
+
+3.4 Bank arbitration
+--------------------
+
+Each bank has one access per cycle. Grants are decided one cycle ahead and
+registered, so the cycle in which an address reaches a bank holds only the
+address select and the wire. Lane reads and lane write-backs own their
+cycles. Among the remaining requests the pending buffer's read and write-back
+come first, then background requests in the order close, readout, evict,
+refill.
+
+A background request that has waited 16 cycles may take a lane read's cycle.
+The displaced update goes to a pending entry with its rotated data and its
+written-bit copy. An entry is reserved when the displacing grant is made,
+from one count shared by all banks, and no cycle grants more displacements
+than there are unreserved entries, so the buffer can't overflow and ingress
+never stops for it. The buffer retries each entry through its own read
+register, XOR and write-back when its bank has a free read cycle and a
+free write-back cycle.
+
+Dispatch compares every new update with the pending entries and holds the
+FIFO on a match of bank and row. Each slot counts its updates that are
+dispatched and not yet written back.
+
+3.5 Background engines
+----------------------
+
+Each background engine has one port into the parity store. A request (bank,
+row, write, data) is held until granted, and read data returns with a
+valid strobe, in request order. A write that is granted is in the bank before
+any access granted after it.
+
+The close engine reads ``acc[0..m-1][k]`` for k = 0 to 127, computes
+p0 to p(m-1) as in section 2.4 and writes them back in place. A unit whose
+written bit is clear is read as zero. The readout engine then reads unit 0 to
+m - 1 into its two-macro buffer, block k in macro k[0] at row k[6:1], and
+sends each block as two beats on the parity port.
+
+The spill engine evicts by reading units 0 to m - 1 into the evict macros
+and writing them in 16-beat bursts, and refills by reading bursts into the
+refill macros and writing them into the banks.
+
+4 Memories
+==========
+
+All sixteen macros are the kit's fakeram views behind the project's wrappers.
+Their Liberty is typical only, so timing and power that rest on them are
+estimates.
+
+==============  =====  ================  ===============  =========
+Use             Count  Macro             Size (um)        IR power
+==============  =====  ================  ===============  =========
+Parity banks    8      fakeram7_256x256  33.25 x 84.0     6 mW
+Evict buffer    2      fakeram7_64x256   33.25 x 46.8     2 mW
+Refill buffer   2      fakeram7_64x256   33.25 x 46.8     2 mW
+Readout buffer  2      fakeram7_64x256   33.25 x 46.8     2 mW
+Code tables     2      fakeram_32x46     6.08 x 11.2      0.5 mW
+==============  =====  ================  ===============  =========
+
+Every macro is on ``clk``. Its pins are on its left edge on M4. Its inputs
+need 50 ps of hold at every corner, and its read data arrives 218 ps after
+the clock (240 ps with the 10% derate of a typical-only view). The kit ships
+no behavioural model of fakeram7_64x256, so the project supplies one
+(tb/models/fakeram7_64x256.sv). The banks are never cleared; the written
+bits make a new stripe independent of their contents.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+The clocks are listed below.
+
+========  =========  =========  ===========  ======================================
+Clock     Period     Setup      Hold         Drives
+                     margin     margin
+========  =========  =========  ===========  ======================================
+clk       0.9375 ns  30 ps      8 ps         core, AXI4 port, all macros
+fw_clk    2.5 ns     75 ps      8 ps         firmware side of the register port
+========  =========  =========  ===========  ======================================
+
+The macros' clock pins are hung on the register tree after clock tree
+synthesis, within 20 ps of the mean arrival of the registers around them.
+
+5.2 Resets
+----------
+
+``rst_n`` resets the core domain and the AXI4 interface, and ``fw_rst_n``
+the firmware domain. Each passes a three-stage synchronizer
+(``xdp_reset_sync``) for both assertion and release. The second stage resets
+the registers that drive handshake outputs (``wr_ready``, ``pt_valid``,
+``pr_valid``, the AXI4 valid and ready outputs, ``reg_ack``), and the third
+stage resets the rest of the domain one cycle later. A transfer that
+completes at a port has therefore always been taken by logic that is not yet
+in reset, and the outputs seen by a neighbour change only on clock edges.
+The effect of each reset alone is given in the interface document
+(section 6).
+
+5.3 Crossings
+-------------
+
+The register request crosses from ``fw_clk`` to ``clk`` and the
+acknowledge back, as a four-phase handshake, each through a two-stage
+``xdp_sync``. The address, write data and write flag are captured in the
+firmware domain when the request is taken and held until the acknowledge has
+been seen low; the read data is captured in the core domain and held while
+the acknowledge is high. The interrupt level and a core-in-reset flag cross
+to ``fw_clk`` through ``xdp_sync``.
+
+5.4 Modes
+---------
+
+The modes are ``func`` and ``scan`` (scan shift). In ``scan`` both clock
+ports are driven at 10 ns, ``scan_mode`` is 1 and bypasses the reset
+synchronizers, and ``scan_en`` is 1. Every flip-flop except the reset
+synchronizers is on one of 16 chains, balanced within 10%. Clock gates
+(``xdp_clock_gate``) gate each register group that has an enable, with
+``scan_en`` on their test enable.

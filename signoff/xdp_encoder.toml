@@ -1,0 +1,26 @@
+# ============================================================================
+# xdp_encoder.toml
+# Sign-off configuration of the flat block
+# ============================================================================
+
+include = "signoff/xdp_encoder.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/xdp_encoder/synth/xdp_encoder.v"
+def   = "build/xdp_encoder/final/xdp_encoder.def"
+gds   = "build/xdp_encoder/final/xdp_encoder.gds"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc  = ["constraints/scan.sdc"]
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
