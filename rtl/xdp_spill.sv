@@ -56,4 +56,567 @@ module xdp_spill (
   input  logic          axi_rlast
 );
 
+  // ==========================================================================
+  // Job
+  // ==========================================================================
+
+  // Block indices run over the job: bits 9:7 are the unit and bits 6:0 the
+  // block, so the end of the job is {m, 7'd0}. A burst is index bits 9:4.
+  logic        active;
+  logic        job_refill;
+  logic [1:0]  job_slot;
+  logic [2:0]  job_m;
+  logic [3:0]  job_list;
+  logic [9:0]  job_end;
+  logic [5:0]  job_bursts;
+  logic        evicting;
+  logic        refilling;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      job_refill <= refill;
+      job_slot   <= slot;
+      job_m      <= m;
+      job_list   <= written & ((4'd1 << m) - 4'd1);
+    end
+  end
+
+  assign job_end    = {job_m, 7'd0};
+  assign job_bursts = {job_m, 3'd0};
+  assign evicting   = active && !job_refill;
+  assign refilling  = active && job_refill;
+
+  // first block of the lowest written unit from unit on, or the end
+  function automatic logic [9:0] unit_start(input logic [3:0] list, input logic [2:0] unit, input logic [2:0] count);
+    logic [2:0] found;
+    found = count;
+    for (int u = 3; u >= 0; u--) begin
+      if (list[u] && (3'(u) >= unit))
+        found = 3'(u);
+    end
+    unit_start = {found, 7'd0};
+  endfunction
+
+  function automatic logic [9:0] next_written_block(input logic [9:0] index, input logic [3:0] list, input logic [2:0] count);
+    if (index[6:0] != 7'd127)
+      next_written_block = index + 10'd1;
+    else
+      next_written_block = unit_start(list, index[9:7] + 3'd1, count);
+  endfunction
+
+  // ==========================================================================
+  // Evict: bank reads into the evict buffer
+  // ==========================================================================
+
+  // Only units with their written bit set are read from the banks. The
+  // others are sent as zeros and take no buffer row.
+  logic [9:0]  ev_issue_index;
+  logic [9:0]  ev_fill_index;
+  logic [9:0]  ev_read_index;
+  logic [9:0]  ev_buffer_used;
+  logic        ev_port_free;
+  logic        ev_issue;
+
+  assign ev_port_free   = !ev_req || ev_gnt;
+  assign ev_buffer_used = ev_issue_index - ev_read_index;
+  assign ev_issue       = evicting && ev_port_free && (ev_issue_index != job_end) && (ev_buffer_used < 10'd128);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ev_req  <= 1'b0;
+      ev_bank <= '0;
+      ev_row  <= '0;
+    end
+    else if (ev_issue) begin
+      ev_req  <= 1'b1;
+      ev_bank <= {ev_issue_index[8:7], ev_issue_index[0]};
+      ev_row  <= {job_slot, ev_issue_index[6:1]};
+    end
+    else if (ev_gnt) begin
+      ev_req <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Evict: buffer reads into the write channel
+  // ==========================================================================
+
+  logic          ev_read_zero;
+  logic          ev_read_present;
+  logic          ev_read_conflict;
+  logic          ev_read;
+  logic          ev_arrive;
+  logic          ev_arrive_zero;
+  logic          ev_arrive_last;
+  logic          ev_arrive_macro;
+  logic [255:0]  ev_arrive_data;
+  logic [1:0]    ev_macro_write;
+  logic [1:0]    ev_macro_read;
+  logic [255:0]  ev_macro_rdata [2];
+  logic [5:0]    aw_index;
+  logic          w_fetch_valid;
+  logic          w_skid_valid;
+
+  assign ev_read_zero     = !job_list[ev_read_index[8:7]];
+  assign ev_read_present  = ev_read_zero || (ev_read_index < ev_fill_index);
+  assign ev_read_conflict = !ev_read_zero && ev_rvalid && (ev_fill_index[0] == ev_read_index[0]);
+
+  // The write data of a burst follows its address, and a buffer read is made
+  // only when the fetch register will be free on its arrival.
+  assign ev_read = evicting && (ev_read_index != job_end) && ev_read_present && !ev_read_conflict
+                 && (aw_index > ev_read_index[9:4])
+                 && (ev_arrive ? (!w_fetch_valid && !w_skid_valid) : (!w_fetch_valid || !w_skid_valid));
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      ev_macro_write[j] = ev_rvalid && (ev_fill_index[0] == 1'(j));
+      ev_macro_read[j]  = ev_read && !ev_read_zero && (ev_read_index[0] == 1'(j));
+    end
+  end
+
+  for (genvar j = 0; j < 2; j++) begin : g_evict_buffer
+    xdp_sram_64x256 u_sram (
+      .clk   (clk),
+      .ce    (ev_macro_write[j] || ev_macro_read[j]),
+      .we    (ev_macro_write[j]),
+      .addr  (ev_macro_write[j] ? ev_fill_index[6:1] : ev_read_index[6:1]),
+      .wdata (ev_rdata),
+      .rdata (ev_macro_rdata[j])
+    );
+  end
+
+  assign ev_arrive_data = ev_arrive_zero ? '0 : ev_macro_rdata[ev_arrive_macro];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ev_issue_index  <= '0;
+      ev_fill_index   <= '0;
+      ev_read_index   <= '0;
+      ev_arrive       <= 1'b0;
+      ev_arrive_zero  <= 1'b0;
+      ev_arrive_last  <= 1'b0;
+      ev_arrive_macro <= 1'b0;
+    end
+    else begin
+      if (start) begin
+        ev_issue_index <= unit_start(written & ((4'd1 << m) - 4'd1), 3'd0, m);
+        ev_fill_index  <= unit_start(written & ((4'd1 << m) - 4'd1), 3'd0, m);
+        ev_read_index  <= '0;
+      end
+      else begin
+        if (ev_issue)
+          ev_issue_index <= next_written_block(ev_issue_index, job_list, job_m);
+        if (ev_rvalid)
+          ev_fill_index <= next_written_block(ev_fill_index, job_list, job_m);
+        if (ev_read)
+          ev_read_index <= ev_read_index + 10'd1;
+      end
+      ev_arrive       <= ev_read;
+      ev_arrive_zero  <= ev_read_zero;
+      ev_arrive_last  <= (ev_read_index[3:0] == 4'd15);
+      ev_arrive_macro <= ev_read_index[0];
+    end
+  end
+
+  // ==========================================================================
+  // Evict: write channel
+  // ==========================================================================
+
+  // Three registers hold beats: axi_wdata, the skid register and the fetch
+  // register. axi_wready reaches only the valid flags and two clock gates.
+  logic          w_beat_valid;
+  logic [255:0]  w_beat_data;
+  logic          w_beat_last;
+  logic          w_take;
+  logic          w_open;
+  logic [255:0]  w_fetch_data;
+  logic          w_fetch_last;
+  logic [255:0]  w_skid_data;
+  logic          w_skid_last;
+  logic          w_fetch_clk;
+  logic          w_skid_clk;
+  logic          w_out_clk;
+
+  assign w_beat_valid = w_fetch_valid || ev_arrive;
+  assign w_beat_data  = w_fetch_valid ? w_fetch_data : ev_arrive_data;
+  assign w_beat_last  = w_fetch_valid ? w_fetch_last : ev_arrive_last;
+  assign w_take       = w_beat_valid && !w_skid_valid;
+  assign w_open       = !axi_wvalid || axi_wready;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      w_fetch_valid <= 1'b0;
+    else if (ev_arrive)
+      w_fetch_valid <= w_skid_valid;
+    else if (w_take)
+      w_fetch_valid <= 1'b0;
+  end
+
+  xdp_clock_gate u_gate_w_fetch (
+    .clk         (clk),
+    .enable      (ev_arrive && w_skid_valid),
+    .test_enable (scan_en),
+    .gated_clk   (w_fetch_clk)
+  );
+
+  always_ff @(posedge w_fetch_clk) begin
+    w_fetch_data <= ev_arrive_data;
+    w_fetch_last <= ev_arrive_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_reset)
+      axi_wvalid <= 1'b0;
+    else if (w_open)
+      axi_wvalid <= w_skid_valid || w_take;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      w_skid_valid <= 1'b0;
+    else if (w_open)
+      w_skid_valid <= 1'b0;
+    else if (w_take)
+      w_skid_valid <= 1'b1;
+  end
+
+  xdp_clock_gate u_gate_w_out (
+    .clk         (clk),
+    .enable      (reset || (w_open && (w_skid_valid || w_take))),
+    .test_enable (scan_en),
+    .gated_clk   (w_out_clk)
+  );
+
+  always_ff @(posedge w_out_clk) begin
+    if (reset)
+      axi_wlast <= 1'b0;
+    else
+      axi_wlast <= w_skid_valid ? w_skid_last : w_beat_last;
+  end
+
+  always_ff @(posedge w_out_clk) begin
+    axi_wdata <= w_skid_valid ? w_skid_data : w_beat_data;
+  end
+
+  xdp_clock_gate u_gate_w_skid (
+    .clk         (clk),
+    .enable      (!w_open && w_take),
+    .test_enable (scan_en),
+    .gated_clk   (w_skid_clk)
+  );
+
+  always_ff @(posedge w_skid_clk) begin
+    w_skid_data <= w_beat_data;
+    w_skid_last <= w_beat_last;
+  end
+
+  // ==========================================================================
+  // Evict: address and response channels
+  // ==========================================================================
+
+  logic        b_valid_q;
+  logic [1:0]  b_resp_q;
+  logic [5:0]  b_count;
+  logic [5:0]  aw_outstanding;
+
+  assign axi_awlen      = 8'd15;
+  assign aw_outstanding = aw_index - b_count;
+
+  // awvalid drops for a cycle after each handshake, so the outstanding count
+  // is always taken from registers.
+  always_ff @(posedge clk) begin
+    if (port_reset)
+      axi_awvalid <= 1'b0;
+    else if (axi_awvalid)
+      axi_awvalid <= !axi_awready;
+    else
+      axi_awvalid <= evicting && (aw_index != job_bursts) && (aw_outstanding < 6'd4);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      aw_index <= '0;
+    else if (start)
+      aw_index <= '0;
+    else if (axi_awvalid && axi_awready)
+      aw_index <= aw_index + 6'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (start)
+      axi_awaddr <= {addr, 12'd0};
+    else if (axi_awvalid && axi_awready)
+      axi_awaddr[39:9] <= axi_awaddr[39:9] + 31'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_reset)
+      axi_bready <= 1'b0;
+    else
+      axi_bready <= evicting && !done;
+  end
+
+  // responses are registered before they are counted
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      b_valid_q <= 1'b0;
+      b_resp_q  <= '0;
+    end
+    else begin
+      b_valid_q <= axi_bvalid && axi_bready;
+      b_resp_q  <= axi_bresp;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      b_count <= '0;
+    else if (start)
+      b_count <= '0;
+    else if (b_valid_q)
+      b_count <= b_count + 6'd1;
+  end
+
+  // ==========================================================================
+  // Refill: address channel
+  // ==========================================================================
+
+  logic [5:0]  ar_index;
+  logic [5:0]  r_bursts;
+  logic [9:0]  rf_read_index;
+  logic [9:0]  ar_room;
+  logic        ar_allowed;
+
+  assign axi_arlen  = 8'd15;
+  assign ar_room    = {ar_index, 4'd0} - rf_read_index;
+  assign ar_allowed = refilling && !error && (ar_index != job_bursts) && ((ar_index - r_bursts) < 6'd4) && (ar_room <= 10'd112);
+
+  always_ff @(posedge clk) begin
+    if (port_reset)
+      axi_arvalid <= 1'b0;
+    else if (axi_arvalid)
+      axi_arvalid <= !axi_arready;
+    else
+      axi_arvalid <= ar_allowed;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      ar_index <= '0;
+    else if (start)
+      ar_index <= '0;
+    else if (axi_arvalid && axi_arready)
+      ar_index <= ar_index + 6'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (start)
+      axi_araddr <= {addr, 12'd0};
+    else if (axi_arvalid && axi_arready)
+      axi_araddr[39:9] <= axi_araddr[39:9] + 31'd1;
+  end
+
+  // ==========================================================================
+  // Refill: read channel into the refill buffer
+  // ==========================================================================
+
+  // Read bursts are issued only for free buffer rows, so rready stays high
+  // for the whole refill and the read data is registered before use.
+  logic          r_valid_q;
+  logic [255:0]  r_data_q;
+  logic [1:0]    r_resp_q;
+  logic          r_last_q;
+  logic [9:0]    r_fill_index;
+  logic          r_data_clk;
+
+  always_ff @(posedge clk) begin
+    if (port_reset)
+      axi_rready <= 1'b0;
+    else
+      axi_rready <= refilling && !done;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      r_valid_q <= 1'b0;
+      r_resp_q  <= '0;
+      r_last_q  <= 1'b0;
+    end
+    else begin
+      r_valid_q <= axi_rvalid && axi_rready;
+      r_resp_q  <= axi_rresp;
+      r_last_q  <= axi_rlast;
+    end
+  end
+
+  xdp_clock_gate u_gate_r_data (
+    .clk         (clk),
+    .enable      (axi_rvalid),
+    .test_enable (scan_en),
+    .gated_clk   (r_data_clk)
+  );
+
+  always_ff @(posedge r_data_clk) begin
+    r_data_q <= axi_rdata;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      r_fill_index <= '0;
+      r_bursts     <= '0;
+    end
+    else if (start) begin
+      r_fill_index <= '0;
+      r_bursts     <= '0;
+    end
+    else if (r_valid_q) begin
+      r_fill_index <= r_fill_index + 10'd1;
+      if (r_last_q)
+        r_bursts <= r_bursts + 6'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Refill: buffer reads into the bank port
+  // ==========================================================================
+
+  logic          rf_read_conflict;
+  logic          rf_read;
+  logic          rf_arrive;
+  logic [8:0]    rf_arrive_index;
+  logic [255:0]  rf_arrive_data;
+  logic [1:0]    rf_macro_write;
+  logic [1:0]    rf_macro_read;
+  logic [255:0]  rf_macro_rdata [2];
+  logic          rf_fetch_valid;
+  logic [255:0]  rf_fetch_data;
+  logic [8:0]    rf_fetch_index;
+  logic          rf_open;
+  logic          rf_take;
+  logic [255:0]  rf_beat_data;
+  logic [8:0]    rf_beat_index;
+  logic          rf_fetch_clk;
+  logic          rf_out_clk;
+
+  assign rf_open          = !rf_req || rf_gnt;
+  assign rf_read_conflict = r_valid_q && (r_fill_index[0] == rf_read_index[0]);
+  assign rf_read          = refilling && (rf_read_index != r_fill_index) && !rf_read_conflict
+                          && (rf_arrive ? (!rf_fetch_valid && rf_open) : (!rf_fetch_valid || rf_open));
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      rf_macro_write[j] = r_valid_q && (r_fill_index[0] == 1'(j));
+      rf_macro_read[j]  = rf_read && (rf_read_index[0] == 1'(j));
+    end
+  end
+
+  for (genvar j = 0; j < 2; j++) begin : g_refill_buffer
+    xdp_sram_64x256 u_sram (
+      .clk   (clk),
+      .ce    (rf_macro_write[j] || rf_macro_read[j]),
+      .we    (rf_macro_write[j]),
+      .addr  (rf_macro_write[j] ? r_fill_index[6:1] : rf_read_index[6:1]),
+      .wdata (r_data_q),
+      .rdata (rf_macro_rdata[j])
+    );
+  end
+
+  assign rf_arrive_data = rf_macro_rdata[rf_arrive_index[0]];
+  assign rf_beat_data   = rf_fetch_valid ? rf_fetch_data : rf_arrive_data;
+  assign rf_beat_index  = rf_fetch_valid ? rf_fetch_index : rf_arrive_index;
+  assign rf_take        = (rf_fetch_valid || rf_arrive) && rf_open;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rf_read_index   <= '0;
+      rf_arrive       <= 1'b0;
+      rf_arrive_index <= '0;
+      rf_fetch_valid  <= 1'b0;
+    end
+    else begin
+      if (start)
+        rf_read_index <= '0;
+      else if (rf_read)
+        rf_read_index <= rf_read_index + 10'd1;
+      rf_arrive       <= rf_read;
+      rf_arrive_index <= rf_read_index[8:0];
+      if (rf_arrive)
+        rf_fetch_valid <= !rf_open;
+      else if (rf_take)
+        rf_fetch_valid <= 1'b0;
+    end
+  end
+
+  xdp_clock_gate u_gate_rf_fetch (
+    .clk         (clk),
+    .enable      (rf_arrive && !rf_open),
+    .test_enable (scan_en),
+    .gated_clk   (rf_fetch_clk)
+  );
+
+  always_ff @(posedge rf_fetch_clk) begin
+    rf_fetch_data  <= rf_arrive_data;
+    rf_fetch_index <= rf_arrive_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rf_req  <= 1'b0;
+      rf_bank <= '0;
+      rf_row  <= '0;
+    end
+    else if (rf_take) begin
+      rf_req  <= 1'b1;
+      rf_bank <= {rf_beat_index[8:7], rf_beat_index[0]};
+      rf_row  <= {job_slot, rf_beat_index[6:1]};
+    end
+    else if (rf_gnt) begin
+      rf_req <= 1'b0;
+    end
+  end
+
+  xdp_clock_gate u_gate_rf_out (
+    .clk         (clk),
+    .enable      (rf_take),
+    .test_enable (scan_en),
+    .gated_clk   (rf_out_clk)
+  );
+
+  always_ff @(posedge rf_out_clk) begin
+    rf_wdata <= rf_beat_data;
+  end
+
+  // ==========================================================================
+  // Completion
+  // ==========================================================================
+
+  // A refill that sees an error issues no more bursts but still takes the
+  // data of those already issued, as the AXI4 protocol requires.
+  logic evict_end;
+  logic refill_end;
+
+  assign evict_end  = evicting && (b_count == job_bursts);
+  assign refill_end = refilling && !axi_arvalid && ((ar_index == job_bursts) || error) && (r_bursts == ar_index)
+                    && !r_valid_q && (rf_read_index == r_fill_index) && !rf_arrive && !rf_fetch_valid && (!rf_req || rf_gnt);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      active <= 1'b0;
+      done   <= 1'b0;
+      error  <= 1'b0;
+    end
+    else if (start) begin
+      active <= 1'b1;
+      done   <= 1'b0;
+      error  <= 1'b0;
+    end
+    else begin
+      done <= !done && (evict_end || refill_end);
+      if (done)
+        active <= 1'b0;
+      if ((b_valid_q && (b_resp_q != 2'd0)) || (r_valid_q && (r_resp_q != 2'd0)))
+        error <= 1'b1;
+    end
+  end
+
 endmodule
