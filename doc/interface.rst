@@ -222,10 +222,10 @@ while the core domain is in reset.
 =====  ==============  ======================================================
 Bits   Field           Set when
 =====  ==============  ======================================================
-3:0    close_done      Slot s (bit s) has been closed and read out
-7:4    evict_done      Slot 4 + s: eviction of slot s has ended, good or not
-11:8   refill_done     Slot 8 + s: refill of slot s has ended, good or not
-15:12  slot_error      Any bit of SLOTs_ERROR is set by the hardware
+3:0    close_done      Bit s: slot s has been closed and read out
+7:4    evict_done      Bit 4 + s: eviction of slot s has ended, good or not
+11:8   refill_done     Bit 8 + s: refill of slot s has ended, good or not
+15:12  slot_error      Bit 12 + s: the hardware set a bit of SLOTs_ERROR
 16     cmd_refused     A command or SLOTs_MASK write was refused
 17     table_refused   A table write or PROFILE write was refused
 31:18  reserved

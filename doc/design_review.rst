@@ -1,0 +1,157 @@
+.. ===========================================================================
+.. design_review.rst
+.. Review findings against the specification
+.. ===========================================================================
+
+=====================
+xdp_encoder review
+=====================
+
+1 Findings
+==========
+
+The specification was reviewed against the requirements before design work
+started, and again later for a second set of cases. Each finding below gives
+the case that fails without the fix, its severity, the fix that is now in the
+specification, and the test or run that covers it. A test name is a run of
+the top-level testbench (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R1
+     - high
+     - Sizing the lane count to the nearest instance estimate picks one lane
+       if synthesis comes in about 12% high. Weight-4 blocks then take four
+       cycles and write back at C7.
+     - Two lanes, fixed. The first synthesis count is recorded against the
+       estimate and the size is corrected to it.
+     - ``workload`` (cycles per block at most 2.0), write-back latency
+       assertion in ``xdp_lane``
+   * - R2
+     - high
+     - Updates placed by their position in the table word collide at a column
+       boundary when consecutive columns list their units in different
+       orders, and the rate falls below one block every two cycles.
+     - Lane and cycle fixed by parity unit (lane u mod 2, group u div 2).
+     - ``mixed``
+   * - R3
+     - high
+     - A displaced lane read finds the pending buffer full and is lost,
+       because ``wr_ready`` is registered and stops ingress a cycle late.
+     - Displacement only into an unreserved entry. The buffer has its own
+       read, XOR and write-back path.
+     - ``background``
+   * - R4
+     - high
+     - Accumulators are never cleared, so a second stripe in a slot starts
+       from the first stripe's parity, and a netlist started from random
+       memory fails at once.
+     - A written bit for each slot and parity unit. A clear bit makes an
+       update XOR with zero, and close and eviction read the unit as zero.
+     - ``reuse``, netlist runs from random and all-ones starts
+   * - R5
+     - high
+     - Close starts while an update of the slot waits in the pending buffer,
+       and its late write-back corrupts the solved parity.
+     - A count of outstanding updates for each slot. Close and eviction wait
+       until the slot is quiet, and new units are refused once either is
+       requested.
+     - ``background``
+   * - R6
+     - high
+     - A core reset in mid-burst leaves the slave waiting for the rest of the
+       burst. A refill answered with SLVERR is taken as good parity.
+     - ``rst_n`` is also the AXI4 reset of both ends. A response other than
+       OKAY sets the slot's spill error, a failed eviction keeps the slot
+       open and a failed refill leaves it FAILED.
+     - ``spill``, ``core_reset``
+   * - R7
+     - medium
+     - A repeated column cancels itself from the parity, close after n - 1
+       columns solves a partial stripe, a table rewrite during use mixes two
+       codes, and a unit for a slot that is not open has no outcome.
+     - Received-column mask, close refused until all n columns are in, table
+       and profile writes refused while a slot uses the profile.
+     - ``errors``
+   * - R8
+     - medium
+     - ``rst_n`` falls early in a cycle while ``wr_ready`` is high, and a
+       transfer completes into logic that is already in reset.
+     - Synchronous assertion with an early port reset (see F4), in place of
+       the combinational gating first planned.
+     - ``core_reset``, ``fw_reset``
+   * - R9
+     - medium
+     - Clocking the banks early gives the read path slack that it doesn't
+       need and takes it from the address path.
+     - Banks clocked with the registers around them. Bank grants are decided
+       a cycle ahead and registered.
+     - Placed timing of the bank address and read paths (run record)
+   * - R10
+     - medium
+     - A grid fed only at the ends of its M9 straps drops about 1.8% at the
+       centre before any via stack.
+     - Feed from the bump array on M9, one bump of each net every 50 um, as
+       the IR sources. Grid sized for about 110 mW of SRAM power.
+     - Static IR analysis at the slow corner
+   * - R11
+     - medium
+     - Over a bank column only M6 runs east to west, and the buses need 77 to
+       200% of its free tracks.
+     - A horizontal channel between the bank rows carries the background
+       buses, block data and pass-through. M6 over the banks is kept for the
+       lane buses.
+     - Global-route overflow map of the first placed floorplan (run record)
+   * - R12
+     - medium
+     - Sign-off adds the SRAM power figures on top of the power that each
+       macro view states.
+     - The figures stay as added power, so the analysis never carries less
+       than the specification's SRAM power, and the grid is sized for it.
+     - Power and IR sign-off record
+   * - F1
+     - high
+     - A stripe evicted after half its columns and refilled into another slot
+       starts with an empty or a stale mask, so close is refused or new
+       columns are dropped as repeats.
+     - The mask stays readable after EVICT, can be written while the slot is
+       IDLE or FAILED, and REFILL keeps it.
+     - ``mask``
+   * - F2
+     - high
+     - An update displaced near the end of the first unit of a reused slot is
+       retried after the written bit has been set, and XORs the old stripe's
+       accumulator into the new one.
+     - The written bit is sampled at dispatch and travels with the update
+       through the lane and the pending buffer.
+     - ``background`` with reused slots
+   * - F3
+     - high
+     - Two banks grant a displacement in the same cycle into one free pending
+       entry, and one update is lost.
+     - One reservation count shared by all bank arbiters. No cycle grants
+       more displacements than there are unreserved entries.
+     - ``background``
+   * - F4
+     - high
+     - Combinational gating of the handshake outputs by an asynchronous reset
+       violates the neighbour's setup and hold, so a neighbour can take a
+       transfer that the block discards.
+     - Both resets are synchronized for assertion too. Handshake output
+       registers are cleared one cycle before the logic behind them.
+     - ``core_reset``, ``fw_reset``
+   * - F5
+     - medium
+     - After a core reset in mid-unit the host sends the rest of the unit,
+       which is taken as a new unit, or as the start of a unit in a slot that
+       firmware has just reopened.
+     - A unit ends at ``wr_last``. A unit of any other length damages its
+       slot, whose CLOSE is refused until it is opened again.
+     - ``core_reset``
