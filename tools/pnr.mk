@@ -1,0 +1,9 @@
+# ============================================================================
+# pnr.mk
+# Place-and-route tool invocation
+# ============================================================================
+
+# One layout script per call, run to its end with a fixed thread count. The
+# log goes beside the stage's database.
+PNR_THREADS ?= 6
+PNR          = laypnr -exit -no_splash -threads $(PNR_THREADS) -log $(@D)/pnr.log
