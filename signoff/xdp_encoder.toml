@@ -22,5 +22,12 @@ sdc  = ["constraints/scan.sdc"]
 
 # ---------------------------------------------------------------- macros
 [[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram_32x46"
+
+# The kit ships only an empty stub of this macro
+[[macro]]
 name  = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
