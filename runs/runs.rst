@@ -1,0 +1,88 @@
+.. ===========================================================================
+.. runs.rst
+.. Layout runs of xdp_encoder through global route
+.. ===========================================================================
+
+=======================
+xdp_encoder layout runs
+=======================
+
+1 Runs
+======
+
+Each run takes one synthesized netlist, named by the first twelve digits of
+its SHA-256, through floorplan, power grid, placement and global route, and
+changes one thing against the run it is compared with. The record of each
+run that decided something is kept beside this table.
+
+The results are listed below. Slacks are at the slow corner with ideal
+clocks, so hold is indicative only. TNS is in nanoseconds. Overflow is the
+number of tracks by which global routing exceeds capacity, summed over all
+gcell edges. Area is the design area of cells and macros. Detailed routing has not been run, so no run has
+a DRC count.
+
+====  ======================  ============  ======  =========  =========  ======  ========  ====  ======
+Run   Change                  Netlist       Stage   WNS (ps)   TNS (ns)   Hold    Overflow  DRC   Area
+                                                                          (ps)                    (um2)
+====  ======================  ============  ======  =========  =========  ======  ========  ====  ======
+01    first layout            0c3e7b8677fa  place   -363.2     -51.50     --      --        --    41,668
+01                                          groute  -608.3     -402.40    --      44,885    --
+02    new netlist             b107eaa79538  place   -280.5     -26.11     --      --        --    42,252
+02                                          groute  -521.0     -228.00    --      56,430    --
+03    setup repair            b107eaa79538  place   -14.0      -0.03      +8.2    --        --    42,252
+03                                          groute  -310.7     -25.98     +7.8    40,510    --
+04    bank rows on edges      b107eaa79538  place   -105.5     -8.09      +8.2    --        --    42,080
+04                                          groute  -171.9     -13.47     +8.0    18,575    --
+05    lane register regions   b107eaa79538  place   -118.5     -9.72      +7.1    --        --    42,402
+05                                          groute  -664.8     -76.23     +6.8    78,915    --
+06    regions with cones      b107eaa79538  place   -1066.6    -6.95      +7.6    --        --    42,095
+06                                          groute  -1242.8    -51.41     +7.3    62,354    --
+07    cones without buffers   b107eaa79538  place   -311.4     -12.15     +7.6    --        --    42,197
+07                                          groute  -780.4     -144.25    +7.2    101,607   --
+08    pass-through region     b107eaa79538  place   +20.1      0          +9.1    --        --    42,026
+08                                          groute  -27.7      -0.03      +8.7    13,965    --
+09    M5 to M7 adjustment     b107eaa79538  place   +19.8      0          +8.9    --        --    42,062
+09                                          groute  +19.7      0          +8.4    3,479     --
+10    channel density cap     b107eaa79538  place   failed     --         --      --        --    --
+11    cap before legalizing   b107eaa79538  place   -1.8       -0.003     +8.2    --        --    42,139
+11                                          groute  -101.8     -0.56      +7.8    2,534     --
+12    new netlist             6e6e30a8c42e  place   -282.0     -0.28      +8.2    --        --    42,140
+12                                          groute  -235.5     -1.79      +7.9    2,965     --
+13    second setup repair     6e6e30a8c42e  place   +20.3      0          +8.2    --        --    42,017
+13                                          groute  -13.5      -0.05      +7.9    5,286     --
+14    pin stretch fixed       6e6e30a8c42e  place   +20.1      0          +9.5    --        --    42,179
+14                                          groute  -159.9     -0.80      +8.8    4,188     --
+====  ======================  ============  ======  =========  =========  ======  ========  ====  ======
+
+Runs 01 and 02 used the flow of the first round, without setup repair and
+with the 25 um channels, and report no hold. Run 10 stopped at the
+placement check, because the legalizer counts the tap cells under a
+placement blockage as faults. Runs 11 and 12 start from run 09, and run 12
+takes the netlist synthesized from the RTL of that time. In run 05 every
+placed miss is a ``scan_en`` path into the firmware domain, and in run 04
+all but seven are, which end in the spill engine's AXI4 address registers
+(see the record of run 04).
+
+Runs 13 and 14 differ only by two pins moved 0.2 um, yet their global route
+WNS differs by 146 ps. A change that moves the global route WNS by less than
+that in one run has not been shown to help.
+
+2 Records
+=========
+
+The records of the runs that decided something are listed below.
+
+====  ===============================================  ===============================================
+Run   Record                                           Decision
+====  ===============================================  ===============================================
+03    Setup repair at placement                        setup repair with a 20 ps margin is kept
+04    Bank rows on the core edges                      rows on the core edges, 40 um vertical channels
+05    Lane registers held in the horizontal channel    a region needs the unit's logic as well
+06    Regions with the input cones of their registers  buffers and inverters stay out of a region
+07    Lane regions judged and dropped                  no region for the lanes
+08    Pass-through stage held at the east edge         region for the pass-through east stage is kept
+09    Less capacity held back on M5 to M7              adjustment 0.15 on M5 to M7 is kept
+11    Density cap in the vertical channels             no density cap in the channels
+13    Setup repaired again after legalization          second setup repair is kept
+14    Pass-through pins clear of the readout buffers   pin stretch taken from the placed buffers
+====  ===============================================  ===============================================
