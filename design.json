@@ -9,6 +9,7 @@
     "rtl/xdp_sram_32x46.sv",
     "rtl/xdp_reg_cdc.sv",
     "rtl/xdp_regs.sv",
+    "rtl/xdp_pt_out.sv",
     "rtl/xdp_ingress.sv",
     "rtl/xdp_dispatch.sv",
     "rtl/xdp_lane.sv",
@@ -29,10 +30,22 @@
   "bench": {
     "top": "xdp_tb",
     "files": ["tb/xdp_model_pkg.sv", "tb/xdp_tb.sv"],
-    "inc": [],
+    "inc": ["tests/cases"],
     "data": [],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=mixed",
+      "+test=evict_bg",
+      "+test=two_stripes",
+      "+test=backpressure",
+      "+test=spill_errors",
+      "+test=errors",
+      "+test=mask_roundtrip",
+      "+test=reset_core",
+      "+test=reset_fw"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/xdp_model_pkg.sv",

@@ -101,8 +101,10 @@ recorded in the run table.
 ==================  =====================================================
 Module              Contents
 ==================  =====================================================
-xdp_ingress         Input register, pass-through pipe and buffer, block
-                    assembly, unit checks, update FIFO
+xdp_ingress         Input register, pass-through pipe, block assembly,
+                    unit checks, update FIFO
+xdp_pt_out          East end of the pass-through: output register and
+                    buffer, placed beside the ``pt_*`` pins
 xdp_dispatch        Table macros, table read and check, update
                     scheduling over the lanes, outstanding counts
 xdp_lane            Two-stage 256-bit rotator, read register, XOR, result
@@ -139,31 +141,39 @@ The pipeline is timed from C0, the cycle at whose end the block's second
 beat is accepted. Unit u runs on lane u mod 2 in group u div 2, so each bank
 sees lane reads and write-backs at fixed offsets from C0, whatever order the
 table word lists its entries in. Group A holds units 0 and 1 and group B
-units 2 and 3.
+units 2 and 3. Every cycle below ends with the clock edge that captures its
+result.
 
-======  ================================================  ===================================
-Cycle   Group A                                           Group B
-======  ================================================  ===================================
-C1      block at FIFO head, rotator stage 1, bank         --
-        address from the registered grant
-C2      bank read, 8-to-1 select into the read            rotator stage 1, bank address
+======  =============================================  =============================================
+Cycle   Group A                                        Group B
+======  =============================================  =============================================
+C1      block at FIFO head, dispatch decision, bank    --
+        grants registered
+C2      bank address and enable, rotator stage 1       rotator stage 1
+C3      bank read, 4-to-1 select into the lane read    bank address and enable, rotator stage 2
         register, rotator stage 2
-C3      XOR into the result register                      bank read into read register,
-                                                          rotator stage 2
-C4      write-back through the write crossbar             XOR
-C5      --                                                write-back
-======  ================================================  ===================================
+C4      XOR into the result register                   bank read into the lane read register
+C5      write-back through the write crossbar          XOR into the result register
+C6      --                                             write-back through the write crossbar
+======  =============================================  =============================================
 
-Write-back ends in C5, one cycle inside the limit of six. Two blocks that use
-the same bank are at least four cycles apart, so lane accesses never collide
-with each other or with their own write-backs.
+The bank write of group B is captured at the end of C6, six cycles after
+the block's second beat, which is the limit. Each lane reads only the four
+banks of its own units (bank 2u + k[0] with u mod 2 fixed), so its read
+select is 4-to-1; the pending buffer and the background ports use the full
+8-to-1 select. Lane cycles are reserved for all four units of every block,
+because the table word of a unit's first block is registered only at the end
+of C1; the bank enable is dropped for entries that give no update. Two blocks
+that use the same bank are at least four cycles apart, so lane accesses never
+collide with each other or with their own write-backs.
 
 While a unit's written bit is clear, the update XORs the rotated data with
 zero in place of the bank data. The bit is sampled when the update is
 dispatched and travels with it, through the lane or the pending buffer, so a
 retried update never sees a bit that was set after it left dispatch. The
 bit is set once the last block of the first unit that touches the parity unit
-has been dispatched.
+has been dispatched. The copy is taken one cycle after issue, so that block 0
+of the next unit of the slot sees the bit that the unit before it has set.
 
 3.4 Bank arbitration
 --------------------
@@ -188,13 +198,36 @@ Dispatch compares every new update with the pending entries and holds the
 FIFO on a match of bank and row. Each slot counts its updates that are
 dispatched and not yet written back.
 
-3.5 Background engines
+3.5 Queues
+----------
+
+The queues of the update path are sized as follows.
+
+==========================  =======  =========================================
+Queue                       Entries  Sizing
+==========================  =======  =========================================
+Update FIFO                 4        ``wr_ready`` falls at two entries in use,
+                                     since a registered ready admits two more
+Pass-through buffer         6        beats in flight when ``pt_ready`` falls,
+                                     with the busy flag registered at both
+                                     ends of the die
+Pending buffer              4        displacements, reserved at grant
+==========================  =======  =========================================
+
+3.6 Background engines
 ----------------------
 
 Each background engine has one port into the parity store. A request (bank,
-row, write, data) is held until granted, and read data returns with a
-valid strobe, in request order. A write that is granted is in the bank before
-any access granted after it.
+row, write, data) is held until the engine sees its grant. The store decides
+the grant at the end of a cycle R and captures the address and write data at
+that edge; the grant output is a register, high in cycle R + 1, in which the
+store ignores the request that the engine still holds. The engine presents
+its next request from cycle R + 2, so one engine is served at most every
+other cycle. Read data returns with a valid strobe in cycle R + 3, two cycles
+after the grant is seen, in request order. A write that is granted is in the
+bank before any access granted after it. No grant reaches an engine
+combinationally from the lane schedule, which keeps the long dispatch and
+arbitration path inside the store.
 
 The close engine reads ``acc[0..m-1][k]`` for k = 0 to 127, computes
 p0 to p(m-1) as in section 2.4 and writes them back in place. A unit whose

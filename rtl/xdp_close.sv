@@ -51,6 +51,27 @@ module xdp_close (
     end
   end
 
+  // The shift amounts fan out to every select of the rotator. They are copied
+  // from job_b one cycle after start, which leaves job_b small and close to
+  // the register file. The first transfer is two cycles after start.
+  logic        start_delayed;
+  logic [3:0]  shift_coarse;
+  logic [3:0]  shift_fine;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      start_delayed <= 1'b0;
+    else
+      start_delayed <= start;
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_delayed) begin
+      shift_coarse <= job_b[7:4];
+      shift_fine   <= job_b[3:0];
+    end
+  end
+
   assign job_rotate = (job_m >= 3'd3);
   assign last_unit  = 2'(job_m - 3'd1);
 
@@ -84,10 +105,12 @@ module xdp_close (
     LOAD_FULL
   } load_state_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     SOLVE_EMPTY,
-    SOLVE_ROTATE,
-    SOLVE_WRITING
+    SOLVE_FINE,
+    SOLVE_XOR,
+    SOLVE_WRITING,
+    SOLVE_DRAIN
   } solve_state_t;
 
   logic          active;
@@ -105,19 +128,23 @@ module xdp_close (
   logic          final_write;
 
   logic          port_free;
+  logic          want_read;
+  logic          want_write;
   logic          issue_read;
   logic          issue_write;
   logic          write_last;
-  logic          solve_free;
   logic          transfer;
   logic          accumulate;
 
+  // bg_gnt only steps the port registers and the small counters below. The
+  // wide registers are enabled by transfer, the solve state or bg_rvalid.
   assign port_free   = !bg_req || bg_gnt;
-  assign issue_read  = active && port_free && (load_state == LOAD_READING) && (issue_left != 3'd0);
-  assign issue_write = active && port_free && !issue_read && (solve_state == SOLVE_WRITING);
+  assign want_read   = active && (load_state == LOAD_READING) && (issue_left != 3'd0);
+  assign want_write  = active && (solve_state == SOLVE_WRITING);
+  assign issue_read  = want_read && port_free;
+  assign issue_write = want_write && !want_read && port_free;
   assign write_last  = issue_write && (write_unit == last_unit);
-  assign solve_free  = (solve_state == SOLVE_EMPTY) || write_last;
-  assign transfer    = active && (load_state == LOAD_FULL) && solve_free;
+  assign transfer    = active && (load_state == LOAD_FULL) && (solve_state == SOLVE_EMPTY);
   assign accumulate  = active && bg_rvalid;
 
   // load side
@@ -176,6 +203,8 @@ module xdp_close (
   end
 
   // solve side
+  // The parity registers feed bg_wdata until the last write of a block has
+  // been granted, so the next transfer waits in SOLVE_DRAIN for that grant.
   always_ff @(posedge clk) begin
     if (reset) begin
       solve_state <= SOLVE_EMPTY;
@@ -187,20 +216,31 @@ module xdp_close (
     else begin
       done <= final_write && bg_gnt;
 
-      if (transfer) begin
-        solve_state <= job_rotate ? SOLVE_ROTATE : SOLVE_WRITING;
-        solve_block <= load_block;
-        write_unit  <= '0;
-      end
-      else if (solve_state == SOLVE_ROTATE) begin
-        solve_state <= SOLVE_WRITING;
-      end
-      else if (write_last) begin
-        solve_state <= SOLVE_EMPTY;
-      end
-      else if (issue_write) begin
-        write_unit <= write_unit + 2'd1;
-      end
+      case (solve_state)
+        SOLVE_EMPTY: begin
+          if (transfer) begin
+            solve_state <= job_rotate ? SOLVE_FINE : SOLVE_WRITING;
+            solve_block <= load_block;
+            write_unit  <= '0;
+          end
+        end
+        SOLVE_FINE: begin
+          solve_state <= SOLVE_XOR;
+        end
+        SOLVE_XOR: begin
+          solve_state <= SOLVE_WRITING;
+        end
+        SOLVE_WRITING: begin
+          if (write_last)
+            solve_state <= SOLVE_DRAIN;
+          else if (issue_write)
+            write_unit <= write_unit + 2'd1;
+        end
+        default: begin
+          if (bg_gnt)
+            solve_state <= SOLVE_EMPTY;
+        end
+      endcase
 
       if (write_last && (solve_block == 7'd127))
         final_write <= 1'b1;
@@ -287,21 +327,24 @@ module xdp_close (
   // Solve
   // ==========================================================================
 
-  // The rotation is split over two cycles, by multiples of 16 at the
-  // transfer and by the remaining 0 to 15 places in SOLVE_ROTATE.
+  // rot(p0, b) takes three cycles: multiples of 16 at the transfer, the
+  // remaining 0 to 15 places in SOLVE_FINE, and the XOR into the chain in
+  // SOLVE_XOR.
   logic [255:0] parity_p0;
   logic [255:0] parity_p1;
   logic [255:0] parity_p2;
   logic [255:0] parity_p3;
   logic [255:0] coarse;
-  logic [255:0] fine;
-  logic         rotate_step;
+  logic [255:0] rotated;
+  logic         fine_step;
+  logic         xor_step;
   logic         p0_out_clk;
   logic         chain_clk;
   logic         coarse_clk;
+  logic         rotated_clk;
 
-  assign rotate_step = (solve_state == SOLVE_ROTATE);
-  assign fine        = rotate_right(coarse, {4'd0, job_b[3:0]});
+  assign fine_step = (solve_state == SOLVE_FINE);
+  assign xor_step  = (solve_state == SOLVE_XOR);
 
   xdp_clock_gate u_gate_p0_out (
     .clk         (clk),
@@ -312,7 +355,7 @@ module xdp_close (
 
   xdp_clock_gate u_gate_chain (
     .clk         (clk),
-    .enable      (transfer || rotate_step),
+    .enable      (transfer || xor_step),
     .test_enable (scan_en),
     .gated_clk   (chain_clk)
   );
@@ -324,12 +367,23 @@ module xdp_close (
     .gated_clk   (coarse_clk)
   );
 
+  xdp_clock_gate u_gate_rotated (
+    .clk         (clk),
+    .enable      (fine_step),
+    .test_enable (scan_en),
+    .gated_clk   (rotated_clk)
+  );
+
   always_ff @(posedge p0_out_clk) begin
     parity_p0 <= sum_p0;
   end
 
   always_ff @(posedge coarse_clk) begin
-    coarse <= rotate_right(sum_p0, {job_b[7:4], 4'd0});
+    coarse <= rotate_right(sum_p0, {shift_coarse, 4'd0});
+  end
+
+  always_ff @(posedge rotated_clk) begin
+    rotated <= rotate_right(coarse, {4'd0, shift_fine});
   end
 
   always_ff @(posedge chain_clk) begin
@@ -339,9 +393,9 @@ module xdp_close (
       parity_p3 <= sum_q3;
     end
     else begin
-      parity_p1 <= parity_p1 ^ fine;
-      parity_p2 <= parity_p2 ^ fine;
-      parity_p3 <= parity_p3 ^ fine;
+      parity_p1 <= parity_p1 ^ rotated;
+      parity_p2 <= parity_p2 ^ rotated;
+      parity_p3 <= parity_p3 ^ rotated;
     end
   end
 
@@ -349,14 +403,17 @@ module xdp_close (
   // Port
   // ==========================================================================
 
-  logic wdata_clk;
+  // Write data is selected from the parity registers by its own copy of the
+  // unit, which keeps the select off bg_bank.
+  logic [1:0] wdata_unit;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      bg_req  <= 1'b0;
-      bg_we   <= 1'b0;
-      bg_bank <= '0;
-      bg_row  <= '0;
+      bg_req     <= 1'b0;
+      bg_we      <= 1'b0;
+      bg_bank    <= '0;
+      bg_row     <= '0;
+      wdata_unit <= '0;
     end
     else if (issue_read) begin
       bg_req  <= 1'b1;
@@ -365,29 +422,23 @@ module xdp_close (
       bg_row  <= {job_slot, load_block[6:1]};
     end
     else if (issue_write) begin
-      bg_req  <= 1'b1;
-      bg_we   <= 1'b1;
-      bg_bank <= {write_unit, solve_block[0]};
-      bg_row  <= {job_slot, solve_block[6:1]};
+      bg_req     <= 1'b1;
+      bg_we      <= 1'b1;
+      bg_bank    <= {write_unit, solve_block[0]};
+      bg_row     <= {job_slot, solve_block[6:1]};
+      wdata_unit <= write_unit;
     end
     else if (bg_gnt) begin
       bg_req <= 1'b0;
     end
   end
 
-  xdp_clock_gate u_gate_wdata (
-    .clk         (clk),
-    .enable      (issue_write),
-    .test_enable (scan_en),
-    .gated_clk   (wdata_clk)
-  );
-
-  always_ff @(posedge wdata_clk) begin
-    case (write_unit)
-      2'd0:    bg_wdata <= parity_p0;
-      2'd1:    bg_wdata <= parity_p1;
-      2'd2:    bg_wdata <= parity_p2;
-      default: bg_wdata <= parity_p3;
+  always_comb begin
+    case (wdata_unit)
+      2'd0:    bg_wdata = parity_p0;
+      2'd1:    bg_wdata = parity_p1;
+      2'd2:    bg_wdata = parity_p2;
+      default: bg_wdata = parity_p3;
     endcase
   end
 

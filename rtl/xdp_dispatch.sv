@@ -97,7 +97,7 @@ module xdp_dispatch (
 
   assign word_ready   = (word_valid && (word_tag == head_tag)) || (load_q && (load_tag_q == head_tag));
   assign fast_read    = first_valid && fifo_empty;
-  assign late_read    = head_valid && head_update && !word_ready && !load_q;
+  assign late_read    = head_update && !word_ready && !load_q;
   assign unit_read    = fast_read || late_read;
   assign read_slot    = fast_read ? first_slot : head_slot;
   assign read_column  = fast_read ? first_column : head_column;
@@ -214,7 +214,9 @@ module xdp_dispatch (
   // Blocks issue at most every other cycle, because each lane runs unit
   // groups A and B in consecutive cycles. A block of the same slot and index
   // as the last one waits until that one is written back or has its pending
-  // entry, which only a malformed unit can bring about.
+  // entry, which only a malformed unit can bring about. The head's update
+  // flag implies head_valid, which is left out of the decision because a
+  // marker's valid depends on the unit checks of the arriving beat.
   logic                  issued_q;
   logic                  issued_last_q;
   logic                  marker_q;
@@ -237,7 +239,7 @@ module xdp_dispatch (
 
   assign row_hazard = (issue_age < 3'd4) && (last_slot_q == head_slot) && (last_block_q == head_block);
   assign blocked    = issued_q || slot_refilling[head_slot] || pending_hit || row_hazard;
-  assign issue      = head_valid && head_update && word_ready && !blocked;
+  assign issue      = head_update && word_ready && !blocked;
   assign marker_pop = head_valid && !head_update;
   assign head_pop   = issue || marker_pop;
 
@@ -337,7 +339,8 @@ module xdp_dispatch (
   // Assertions
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (reset) !(fast_read && late_read));
-  assert property (@(posedge clk) disable iff (reset) issue && load_q |-> (load_tag_q == head_tag));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(fast_read && late_read));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) issue && load_q |-> (load_tag_q == head_tag));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) head_update |-> head_valid);
 
 endmodule

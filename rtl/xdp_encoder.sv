@@ -653,4 +653,33 @@ module xdp_encoder #(
     .axi_rlast   (axi_rlast)
   );
 
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // A block that dispatch takes straight from the input register issues in
+  // C1. Its lane write claims follow in C4 (group A) and C5 (group B), and
+  // the bank write one cycle later, so every such update is in its bank by
+  // the end of C6. Displaced reads are finished by the pending buffer and
+  // fall outside this bound.
+  logic                prompt_issue;
+
+  assign prompt_issue = issue && fifo_empty;
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) prompt_issue |-> $past(wr_valid && wr_ready));
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_check_lane
+    assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      $past(prompt_issue, 3) && $past(word_active[lane], 2) && !$past(lane_read_displaced[lane], 2)
+      |-> lane_write_claim[lane]
+          && (lane_write_bank[lane] == {1'b0, 1'(lane), $past(head_block[0], 3)})
+          && (lane_write_row[lane] == $past({head_slot, head_block[6:1]}, 3)));
+
+    assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      $past(prompt_issue, 4) && $past(word_active[lane + 2], 3) && !$past(lane_read_displaced[lane], 2)
+      |-> lane_write_claim[lane]
+          && (lane_write_bank[lane] == {1'b1, 1'(lane), $past(head_block[0], 4)})
+          && (lane_write_row[lane] == $past({head_slot, head_block[6:1]}, 4)));
+  end
+
 endmodule

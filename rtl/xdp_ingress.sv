@@ -5,7 +5,7 @@
 
 module xdp_ingress #(
   parameter int FIFO_DEPTH = 4,
-  parameter int SKID_DEPTH = 5
+  parameter int SKID_DEPTH = 6
 ) (
   input  logic                clk,
   input  logic                reset,
@@ -63,7 +63,6 @@ module xdp_ingress #(
   localparam int BEAT_BITS  = 136;
   localparam int ENTRY_BITS = 273;
   localparam int FIFO_BITS  = $clog2(FIFO_DEPTH);
-  localparam int SKID_BITS  = $clog2(SKID_DEPTH);
 
   // ==========================================================================
   // Input register
@@ -104,14 +103,12 @@ module xdp_ingress #(
   // Pass-through pipe
   // ==========================================================================
 
-  // The input register sits at the west port. The two later stages and the
-  // skid buffer sit at the east port, so the die crossing gets a whole cycle.
+  // The input register sits at the west port and the east stage at the east
+  // port. The crossing register between them is placed freely, so the die
+  // crossing gets two cycles.
   logic                  cross_clk;
   logic                  cross_valid;
   logic [BEAT_BITS-1:0]  cross_beat;
-  logic                  east_clk;
-  logic                  east_valid;
-  logic [BEAT_BITS-1:0]  east_beat;
 
   xdp_clock_gate u_gate_cross (
     .clk         (clk),
@@ -124,110 +121,39 @@ module xdp_ingress #(
     cross_beat <= {in_data, in_last, in_slot, in_column};
   end
 
-  xdp_clock_gate u_gate_east (
-    .clk         (clk),
-    .enable      (cross_valid),
-    .test_enable (scan_en),
-    .gated_clk   (east_clk)
-  );
-
-  always_ff @(posedge east_clk) begin
-    east_beat <= cross_beat;
-  end
-
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset)
       cross_valid <= 1'b0;
-      east_valid  <= 1'b0;
-    end
-    else begin
+    else
       cross_valid <= in_valid;
-      east_valid  <= cross_valid;
-    end
   end
 
-  // skid buffer
-  logic [SKID_DEPTH-1:0] skid_clk;
-  logic [BEAT_BITS-1:0]  skid_beat [SKID_DEPTH];
-  logic [SKID_BITS-1:0]  skid_write;
-  logic [SKID_BITS-1:0]  skid_read;
-  logic [SKID_BITS:0]    skid_count;
   logic                  skid_busy;
-  logic                  out_free;
-  logic                  skid_push;
-  logic                  skid_pop;
+  logic                  skid_busy_west;
 
-  assign skid_busy = (skid_count != '0);
-  assign out_free  = !pt_valid || pt_ready;
-  assign skid_push = east_valid && (skid_busy || !out_free);
-  assign skid_pop  = skid_busy && out_free;
-
-  // Every arriving beat is written at the write pointer, which only moves on
-  // a push. The entry enables then stay clear of pt_ready.
-  for (genvar entry = 0; entry < SKID_DEPTH; entry++) begin : g_skid
-    xdp_clock_gate u_gate_skid (
-      .clk         (clk),
-      .enable      (east_valid && (skid_write == SKID_BITS'(entry))),
-      .test_enable (scan_en),
-      .gated_clk   (skid_clk[entry])
-    );
-
-    logic [BEAT_BITS-1:0] stored;
-
-    always_ff @(posedge skid_clk[entry]) begin
-      stored <= east_beat;
-    end
-
-    assign skid_beat[entry] = stored;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      skid_write <= '0;
-      skid_read  <= '0;
-      skid_count <= '0;
-    end
-    else begin
-      if (skid_push)
-        skid_write <= (skid_write == SKID_BITS'(SKID_DEPTH - 1)) ? '0 : skid_write + 1'b1;
-      if (skid_pop)
-        skid_read <= (skid_read == SKID_BITS'(SKID_DEPTH - 1)) ? '0 : skid_read + 1'b1;
-      skid_count <= skid_count + (SKID_BITS+1)'(skid_push) - (SKID_BITS+1)'(skid_pop);
-    end
-  end
-
-  // output register
-  logic                  out_load;
-  logic                  out_clk;
-
-  assign out_load = out_free && (skid_busy || east_valid);
-
-  xdp_clock_gate u_gate_out (
+  xdp_pt_out #(
+    .BEAT_BITS  (BEAT_BITS),
+    .SKID_DEPTH (SKID_DEPTH)
+  ) u_pt_out (
     .clk         (clk),
-    .enable      (out_load),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
+    .reset       (reset),
+    .port_reset  (port_reset),
+    .scan_en     (scan_en),
+    .cross_valid (cross_valid),
+    .cross_beat  (cross_beat),
+    .skid_busy   (skid_busy),
+    .pt_valid    (pt_valid),
+    .pt_ready    (pt_ready),
+    .pt_beat     ({pt_data, pt_last, pt_slot, pt_column})
   );
 
-  logic [BEAT_BITS-1:0]  skid_head;
-
-  always_comb begin
-    skid_head = '0;
-    for (int entry = 0; entry < SKID_DEPTH; entry++) begin
-      if (skid_read == SKID_BITS'(entry))
-        skid_head = skid_beat[entry];
-    end
-  end
-
-  always_ff @(posedge out_clk) begin
-    {pt_data, pt_last, pt_slot, pt_column} <= skid_busy ? skid_head : east_beat;
-  end
-
+  // The busy flag is registered again on its way west, which costs one more
+  // beat in flight and is covered by SKID_DEPTH.
   always_ff @(posedge clk) begin
-    if (port_reset)
-      pt_valid <= 1'b0;
-    else if (out_free)
-      pt_valid <= skid_busy || east_valid;
+    if (reset)
+      skid_busy_west <= 1'b0;
+    else
+      skid_busy_west <= skid_busy;
   end
 
   // ==========================================================================
@@ -338,8 +264,11 @@ module xdp_ingress #(
   logic                  new_valid;
   logic [ENTRY_BITS-1:0] new_entry;
 
+  // A second beat never opens a unit, so a block depends only on the open
+  // unit's registers. This keeps the unit checks of in_slot out of the
+  // dispatch decision, which reads the block in this cycle.
   assign beat_live  = in_valid && beat_accepted && !beat_overrun;
-  assign new_block  = beat_live && beat_index[0];
+  assign new_block  = in_valid && unit_open && unit_accepted && !unit_overrun && beat_count[0];
   assign new_marker = beat_live && !beat_index[0] && in_last;
   assign new_valid  = new_block || new_marker;
 
@@ -421,14 +350,13 @@ module xdp_ingress #(
     if (port_reset)
       wr_ready <= 1'b0;
     else
-      wr_ready <= !reset && !skid_busy && (fifo_count <= (FIFO_BITS+1)'(FIFO_DEPTH - 3));
+      wr_ready <= !reset && !skid_busy_west && (fifo_count <= (FIFO_BITS+1)'(FIFO_DEPTH - 3));
   end
 
   // ==========================================================================
   // Assertions
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (reset) fifo_push |-> (fifo_count != (FIFO_BITS+1)'(FIFO_DEPTH)) || fifo_pop);
-  assert property (@(posedge clk) disable iff (reset) skid_push |-> (skid_count != (SKID_BITS+1)'(SKID_DEPTH)) || skid_pop);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) fifo_push |-> (fifo_count != (FIFO_BITS+1)'(FIFO_DEPTH)) || fifo_pop);
 
 endmodule

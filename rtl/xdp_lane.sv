@@ -144,14 +144,14 @@ module xdp_lane #(
   end
 
   // ==========================================================================
-  // Stage 2: read register and fine rotation
+  // Stage 2: read register and rotation by s[3:2]
   // ==========================================================================
 
   logic                  s2_valid;
   logic                  s2_active;
   logic                  s2_written;
   logic                  s2_displaced;
-  logic [3:0]            s2_fine;
+  logic [3:0]            s2_shift;
   logic [1:0]            s2_bank;
   logic [7:0]            s2_row;
 
@@ -166,17 +166,18 @@ module xdp_lane #(
     s2_active    <= s1_active;
     s2_written   <= s1_written;
     s2_displaced <= read_displaced;
-    s2_fine      <= s1_shift[3:0];
+    s2_shift     <= s1_shift[3:0];
     s2_bank      <= {group_b, block_index[0]};
     s2_row       <= {block_slot, block_index[6:1]};
   end
 
   logic                  s2_live;
   logic                  read_clk;
-  logic                  fine_clk;
-  logic [255:0]          fine;
+  logic                  partial_clk;
+  logic [255:0]          partial;
   logic [255:0]          s3_read;
-  logic [255:0]          s3_rotated;
+  logic [255:0]          s3_partial;
+  logic [1:0]            s3_shift;
 
   assign s2_live = s2_valid && s2_active;
 
@@ -192,29 +193,32 @@ module xdp_lane #(
     s3_read <= read_data;
   end
 
+  // Only s[3:2] is applied here, in steps of 4 bits. The last two bits of
+  // the shift are applied in stage 3, which has slack in front of the XOR.
   always_comb begin
     for (int bit_index = 0; bit_index < 256; bit_index++) begin
-      fine[bit_index] = 1'b0;
-      for (int step = 0; step < 16; step++) begin
-        if (s2_fine == 4'(step))
-          fine[bit_index] = s2_coarse[(bit_index + step) % 256];
+      partial[bit_index] = 1'b0;
+      for (int step = 0; step < 4; step++) begin
+        if (s2_shift[3:2] == 2'(step))
+          partial[bit_index] = s2_coarse[(bit_index + 4*step) % 256];
       end
     end
   end
 
-  xdp_clock_gate u_gate_fine (
+  xdp_clock_gate u_gate_partial (
     .clk         (clk),
     .enable      (s2_live),
     .test_enable (scan_en),
-    .gated_clk   (fine_clk)
+    .gated_clk   (partial_clk)
   );
 
-  always_ff @(posedge fine_clk) begin
-    s3_rotated <= fine;
+  always_ff @(posedge partial_clk) begin
+    s3_partial <= partial;
+    s3_shift   <= s2_shift[1:0];
   end
 
   // ==========================================================================
-  // Stage 3: XOR, or hand-over to the pending buffer
+  // Stage 3: rotation by s[1:0] and XOR, or hand-over to the pending buffer
   // ==========================================================================
 
   logic                  s3_valid;
@@ -240,6 +244,17 @@ module xdp_lane #(
   end
 
   logic                  result_clk;
+  logic [255:0]          rotated;
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 256; bit_index++) begin
+      rotated[bit_index] = 1'b0;
+      for (int step = 0; step < 4; step++) begin
+        if (s3_shift == 2'(step))
+          rotated[bit_index] = s3_partial[(bit_index + step) % 256];
+      end
+    end
+  end
 
   assign write_claim = s3_valid && s3_active && !s3_displaced;
   assign write_bank  = {s3_bank[1], 1'(LANE), s3_bank[0]};
@@ -253,12 +268,12 @@ module xdp_lane #(
   );
 
   always_ff @(posedge result_clk) begin
-    write_data <= s3_written ? (s3_rotated ^ s3_read) : s3_rotated;
+    write_data <= s3_written ? (rotated ^ s3_read) : rotated;
   end
 
   assign fill_valid   = s3_valid && s3_displaced;
   assign fill_keep    = s3_active;
-  assign fill_data    = s3_rotated;
+  assign fill_data    = rotated;
   assign fill_bank    = write_bank;
   assign fill_row     = s3_row;
   assign fill_written = s3_written;
@@ -285,7 +300,7 @@ module xdp_lane #(
   // Write-back ends four (group A) or five (group B) edges after issue. A
   // block that meets no hold issues one edge after C0, so every such update
   // is in its bank at most six edges after C0.
-  assert property (@(posedge clk) disable iff (reset) done |-> $past(issue, 4) || $past(issue, 5));
-  assert property (@(posedge clk) disable iff (reset) issue |-> !group_a);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) done |-> $past(issue, 4) || $past(issue, 5));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) issue |-> !group_a);
 
 endmodule

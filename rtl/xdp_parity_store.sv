@@ -36,6 +36,13 @@ module xdp_parity_store (
   input  logic [255:0]        pending_write_data,
   output logic                pending_write_gnt,
 
+  // Background ports. gnt is registered and is high in the cycle after the
+  // one in which the request was granted. The client holds the request up
+  // to and including that cycle and may present its next request in the
+  // cycle after, so a client is served at most every other cycle. Read data
+  // is valid with rvalid exactly two cycles after gnt, in request order. A
+  // granted write is in its bank before any access granted after it.
+
   // close engine
   input  logic                close_req,
   input  logic                close_we,
@@ -86,9 +93,11 @@ module xdp_parity_store (
   localparam int ESCALATE_WAIT = 16;
 
   logic [3:0]            client_req;
+  logic [3:0]            client_live;
   logic [3:0][2:0]       client_bank;
   logic [3:0][7:0]       client_row;
   logic [3:0]            client_write;
+  logic [3:0]            client_grant;
   logic [3:0]            client_gnt;
 
   assign client_req   = {refill_req, evict_req, readout_req, close_req};
@@ -96,6 +105,17 @@ module xdp_parity_store (
   assign client_row   = {refill_row, evict_row, readout_row, close_row};
   assign client_write = {1'b1, 1'b0, 1'b0, close_we};
   assign {refill_gnt, evict_gnt, readout_gnt, close_gnt} = client_gnt;
+
+  // A client still shows the request that gnt answers, so it is masked for
+  // that cycle.
+  assign client_live = client_req & ~client_gnt;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      client_gnt <= '0;
+    else
+      client_gnt <= client_grant;
+  end
 
   // ==========================================================================
   // Escalation
@@ -109,7 +129,7 @@ module xdp_parity_store (
     always_ff @(posedge clk) begin
       if (reset)
         wait_count <= '0;
-      else if (!client_req[client] || client_gnt[client])
+      else if (!client_live[client] || client_grant[client])
         wait_count <= '0;
       else if (!escalated[client])
         wait_count <= wait_count + 1'b1;
@@ -132,7 +152,7 @@ module xdp_parity_store (
     for (int lane = 0; lane < 2; lane++) begin
       displace_wanted[lane] = 1'b0;
       for (int client = 0; client < 4; client++) begin
-        if (client_req[client] && escalated[client] && (client_bank[client] == lane_read_bank[lane]))
+        if (client_live[client] && escalated[client] && (client_bank[client] == lane_read_bank[lane]))
           displace_wanted[lane] = lane_read_claim[lane];
       end
     end
@@ -181,7 +201,7 @@ module xdp_parity_store (
       end
       else if (lane_read) begin
         for (int client = 0; client < 4; client++) begin
-          if (!taken && client_req[client] && escalated[client] && (client_bank[client] == 3'(bank))) begin
+          if (!taken && client_live[client] && escalated[client] && (client_bank[client] == 3'(bank))) begin
             grant_client[bank][client] = 1'b1;
             taken = 1'b1;
           end
@@ -197,7 +217,7 @@ module xdp_parity_store (
       end
 
       for (int client = 0; client < 4; client++) begin
-        if (!taken && client_req[client] && (client_bank[client] == 3'(bank))) begin
+        if (!taken && client_live[client] && (client_bank[client] == 3'(bank))) begin
           grant_client[bank][client] = 1'b1;
           taken = 1'b1;
         end
@@ -206,9 +226,9 @@ module xdp_parity_store (
   end
 
   always_comb begin
-    client_gnt = '0;
+    client_grant = '0;
     for (int bank = 0; bank < 8; bank++)
-      client_gnt = client_gnt | grant_client[bank];
+      client_grant = client_grant | grant_client[bank];
   end
 
   assign pending_read_gnt  = |grant_pending_read;
@@ -279,8 +299,9 @@ module xdp_parity_store (
   // Background write data
   // ==========================================================================
 
-  // Captured at the grant, because the client may move on to its next
-  // request in the access cycle.
+  // Loaded in every cycle in which the request is live, so the last load is
+  // at the grant edge and the enable stays clear of the arbitration. Nothing
+  // is loaded in the gnt cycle, while the bank takes the data.
   logic                  close_data_clk;
   logic                  refill_data_clk;
   logic [255:0]          close_data;
@@ -288,7 +309,7 @@ module xdp_parity_store (
 
   xdp_clock_gate u_gate_close_data (
     .clk         (clk),
-    .enable      (close_gnt && close_we),
+    .enable      (client_live[CLOSE] && close_we),
     .test_enable (scan_en),
     .gated_clk   (close_data_clk)
   );
@@ -299,7 +320,7 @@ module xdp_parity_store (
 
   xdp_clock_gate u_gate_refill_data (
     .clk         (clk),
-    .enable      (refill_gnt),
+    .enable      (client_live[REFILL]),
     .test_enable (scan_en),
     .gated_clk   (refill_data_clk)
   );
@@ -347,34 +368,40 @@ module xdp_parity_store (
   // ==========================================================================
 
   // Read data is selected and registered in the cycle after the access, so
-  // a background client sees rvalid three edges after its grant.
+  // a background client sees rvalid two edges after gnt.
   logic [1:0][1:0]       lane_access_bank;
   logic [1:0][1:0]       lane_data_bank;
   logic [2:0]            pending_access_bank;
   logic [2:0]            pending_data_bank;
-  logic [2:0]            client_access_read;
-  logic [2:0][2:0]       client_access_bank;
+  logic [2:0][7:0]       client_access_select;
+  logic [2:0][7:0]       client_data_select;
   logic [2:0]            client_data_read;
-  logic [2:0][2:0]       client_data_bank;
 
   always_ff @(posedge clk) begin
     lane_access_bank    <= {lane_read_bank[1][2], lane_read_bank[1][0], lane_read_bank[0][2], lane_read_bank[0][0]};
     lane_data_bank      <= lane_access_bank;
     pending_access_bank <= pending_read_bank;
     pending_data_bank   <= pending_access_bank;
-    client_access_bank  <= client_bank[2:0];
-    client_data_bank    <= client_access_bank;
   end
 
+  // Client selects are kept one-hot by bank, so the late bank data passes
+  // only an AND-OR tree on its way to the client registers.
   always_ff @(posedge clk) begin
     if (reset) begin
-      client_access_read <= '0;
-      client_data_read   <= '0;
+      client_access_select <= '0;
+      client_data_select   <= '0;
     end
     else begin
-      client_access_read <= client_gnt[2:0] & ~client_write[2:0];
-      client_data_read   <= client_access_read;
+      for (int client = 0; client < 3; client++) begin
+        for (int bank = 0; bank < 8; bank++)
+          client_access_select[client][bank] <= grant_client[bank][client] && !client_write[client];
+      end
+      client_data_select <= client_access_select;
     end
+  end
+
+  for (genvar client = 0; client < 3; client++) begin : g_client_read
+    assign client_data_read[client] = (client_data_select[client] != '0);
   end
 
   // lane L reads banks {0, 1, 4, 5} + 2L only
@@ -396,8 +423,16 @@ module xdp_parity_store (
       .gated_clk   (client_data_clk[client])
     );
 
+    logic [255:0] selected;
+
+    always_comb begin
+      selected = '0;
+      for (int bank = 0; bank < 8; bank++)
+        selected = selected | (bank_rdata[bank] & {256{client_data_select[client][bank]}});
+    end
+
     always_ff @(posedge client_data_clk[client]) begin
-      client_rdata[client] <= bank_rdata[client_data_bank[client]];
+      client_rdata[client] <= selected;
     end
   end
 
@@ -418,9 +453,19 @@ module xdp_parity_store (
   // Lane claims never meet each other, and displacement needs a lane read.
   for (genvar bank = 0; bank < 8; bank++) begin : g_check
     localparam int LANE = (bank >> 1) & 1;
-    assert property (@(posedge clk) disable iff (reset) !(lane_read_claim[LANE] && lane_write_claim[LANE] && (lane_read_bank[LANE] == 3'(bank)) && (lane_write_bank[LANE] == 3'(bank))));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) !(lane_read_claim[LANE] && lane_write_claim[LANE] && (lane_read_bank[LANE] == 3'(bank)) && (lane_write_bank[LANE] == 3'(bank))));
   end
 
-  assert property (@(posedge clk) disable iff (reset) (displace != '0) |-> ((client_gnt & escalated) != '0));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (displace != '0) |-> ((client_grant & escalated) != '0));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (client_grant & client_gnt) == '0);
+
+  for (genvar client = 0; client < 3; client++) begin : g_check_select
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(client_access_select[client]));
+  end
+
+  // Lane write-backs always get their claimed cycle.
+  for (genvar lane = 0; lane < 2; lane++) begin : g_check_write
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) lane_write_claim[lane] |-> grant_lane_write[lane_write_bank[lane]]);
+  end
 
 endmodule

@@ -257,7 +257,7 @@ module xdp_pending #(
   // Assertions
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (reset) 3'(reserve) <= free_count);
-  assert property (@(posedge clk) disable iff (reset) (fill_valid[0] || fill_valid[1]) |-> (reserved != '0));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) 3'(reserve) <= free_count);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (fill_valid[0] || fill_valid[1]) |-> (reserved != '0));
 
 endmodule

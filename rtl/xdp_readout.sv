@@ -58,12 +58,12 @@ module xdp_readout (
   logic [9:0]  fill_index;
   logic [9:0]  read_index;
   logic [9:0]  buffer_used;
-  logic        port_free;
+  logic        issue_allowed;
   logic        issue_bank_read;
 
-  assign port_free       = !bg_req || bg_gnt;
   assign buffer_used     = issue_index - read_index;
-  assign issue_bank_read = active && port_free && (issue_index != job_blocks) && (buffer_used < 10'd128);
+  assign issue_allowed   = active && (issue_index != job_blocks) && (buffer_used < 10'd128);
+  assign issue_bank_read = issue_allowed && (!bg_req || bg_gnt);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -85,55 +85,75 @@ module xdp_readout (
   // Buffer
   // ==========================================================================
 
-  // Block k of every unit uses macro k[0] at row k[6:1]. A buffer read takes
-  // its macro ahead of returning bank data, which then waits one cycle in
-  // the hold register. Returns and reads would otherwise fall into step on
-  // the same macro and cost a cycle on every block.
-  logic          arrive;
-  logic [8:0]    arrive_index;
-  logic          fetch_valid;
-  logic          fetch_high;
-  logic [8:0]    fetch_index;
-  logic [255:0]  fetch_data;
-  logic          skid_valid;
-  logic          hold_valid;
-  logic [255:0]  hold_data;
-  logic          return_index;
-  logic          return_blocked;
-  logic          return_direct;
-  logic          issue_buffer_read;
-  logic [1:0]    macro_write;
-  logic [1:0]    macro_read;
-  logic [1:0]    macro_from_hold;
+  // Block k of every unit uses macro k[0] at row k[6:1]. Every macro input is
+  // driven by a register: returning data is registered and written one cycle
+  // after bg_rvalid, and a buffer read is decided one cycle ahead of its
+  // access. Writes win a macro, and a buffer read that meets one waits a
+  // cycle, which also moves it out of step with the returns.
+  logic          return_clk;
+  logic [255:0]  return_data;
+  logic [1:0]    return_write;
+  logic          buffer_read;
+  logic [1:0]    landing_used;
+  logic          landing_free;
+  logic          pop;
+  logic [1:0]    macro_ce;
+  logic [1:0]    macro_we;
   logic [5:0]    macro_row [2];
   logic [255:0]  macro_rdata [2];
+  logic          access;
+  logic [8:0]    access_index;
+  logic          arrive;
+  logic [8:0]    arrive_index;
   logic [255:0]  arrive_data;
-  logic          hold_clk;
 
-  assign issue_buffer_read = active && (read_index != fill_index) && !(hold_valid && (fill_index[0] == read_index[0]))
-                           && !arrive && (!fetch_valid || (fetch_high && !skid_valid));
+  xdp_clock_gate u_gate_return (
+    .clk         (clk),
+    .enable      (bg_rvalid),
+    .test_enable (scan_en),
+    .gated_clk   (return_clk)
+  );
 
-  // a new return is for the block after the held one
-  assign return_index   = fill_index[0] ^ hold_valid;
-  assign return_blocked = bg_rvalid && issue_buffer_read && (return_index == read_index[0]);
-  assign return_direct  = bg_rvalid && !return_blocked;
+  always_ff @(posedge return_clk) begin
+    return_data <= bg_rdata;
+  end
+
+  // A read is made only while the landing queue has room for it on arrival,
+  // counting the blocks already on their way.
+  assign landing_free = (landing_used != 2'd2) || pop;
+  assign buffer_read  = active && (read_index != fill_index) && landing_free
+                      && !(bg_rvalid && (fill_index[0] == read_index[0]));
 
   always_comb begin
-    for (int j = 0; j < 2; j++) begin
-      macro_from_hold[j] = hold_valid && (fill_index[0] == 1'(j));
-      macro_write[j]     = macro_from_hold[j] || (return_direct && (return_index == 1'(j)));
-      macro_read[j]      = issue_buffer_read && (read_index[0] == 1'(j));
-      macro_row[j]       = macro_read[j] ? read_index[6:1] : ((fill_index[0] == 1'(j)) ? fill_index[6:1] : 6'(fill_index[6:1] + 6'(fill_index[0])));
+    for (int j = 0; j < 2; j++)
+      return_write[j] = bg_rvalid && (fill_index[0] == 1'(j));
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      macro_ce <= '0;
+      macro_we <= '0;
     end
+    else begin
+      for (int j = 0; j < 2; j++) begin
+        macro_ce[j] <= return_write[j] || (buffer_read && (read_index[0] == 1'(j)));
+        macro_we[j] <= return_write[j];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 2; j++)
+      macro_row[j] <= return_write[j] ? fill_index[6:1] : read_index[6:1];
   end
 
   for (genvar j = 0; j < 2; j++) begin : g_buffer
     xdp_sram_64x256 u_sram (
       .clk   (clk),
-      .ce    (macro_write[j] || macro_read[j]),
-      .we    (macro_write[j]),
+      .ce    (macro_ce[j]),
+      .we    (macro_we[j]),
       .addr  (macro_row[j]),
-      .wdata (macro_from_hold[j] ? hold_data : bg_rdata),
+      .wdata (return_data),
       .rdata (macro_rdata[j])
     );
   end
@@ -141,29 +161,14 @@ module xdp_readout (
   assign arrive_data = macro_rdata[arrive_index[0]];
 
   always_ff @(posedge clk) begin
-    if (reset)
-      hold_valid <= 1'b0;
-    else
-      hold_valid <= return_blocked;
-  end
-
-  xdp_clock_gate u_gate_hold (
-    .clk         (clk),
-    .enable      (return_blocked),
-    .test_enable (scan_en),
-    .gated_clk   (hold_clk)
-  );
-
-  always_ff @(posedge hold_clk) begin
-    hold_data <= bg_rdata;
-  end
-
-  always_ff @(posedge clk) begin
     if (reset) begin
       active       <= 1'b0;
       issue_index  <= '0;
       fill_index   <= '0;
       read_index   <= '0;
+      landing_used <= '0;
+      access       <= 1'b0;
+      access_index <= '0;
       arrive       <= 1'b0;
       arrive_index <= '0;
     end
@@ -180,72 +185,80 @@ module xdp_readout (
       else begin
         if (issue_bank_read)
           issue_index <= issue_index + 10'd1;
-        fill_index <= fill_index + 10'(hold_valid) + 10'(return_direct);
-        if (issue_buffer_read)
+        if (bg_rvalid)
+          fill_index <= fill_index + 10'd1;
+        if (buffer_read)
           read_index <= read_index + 10'd1;
       end
-      arrive       <= issue_buffer_read;
-      arrive_index <= read_index[8:0];
+      landing_used <= landing_used + 2'(buffer_read) - 2'(pop);
+      access       <= buffer_read;
+      access_index <= read_index[8:0];
+      arrive       <= access;
+      arrive_index <= access_index;
     end
   end
 
   // ==========================================================================
-  // Beats
+  // Landing queue
   // ==========================================================================
 
-  // The low beat of an arriving block goes straight to the output stage when
-  // it can, and the whole block is kept in fetch_data for the high beat. A
-  // buffer read is made only when fetch_data will be free on its arrival.
+  // Two blocks, each sent as a low and a high beat from the head.
+  logic [1:0]    queue_count;
+  logic          queue_head;
+  logic          queue_tail;
+  logic          head_high;
+  logic [1:0]    queue_clk;
   logic          beat_valid;
   logic [127:0]  beat_data;
   logic          beat_last;
   logic [1:0]    beat_unit;
   logic          beat_take;
-  logic          fetch_clk;
+  logic [255:0]  head_data;
+  logic [8:0]    head_index;
+  logic          skid_valid;
 
-  always_comb begin
-    if (fetch_valid) begin
-      beat_valid = 1'b1;
-      beat_data  = fetch_high ? fetch_data[255:128] : fetch_data[127:0];
-      beat_last  = fetch_high && (fetch_index[6:0] == 7'd127);
-      beat_unit  = fetch_index[8:7];
-    end
-    else begin
-      beat_valid = arrive;
-      beat_data  = arrive_data[127:0];
-      beat_last  = 1'b0;
-      beat_unit  = arrive_index[8:7];
+  for (genvar j = 0; j < 2; j++) begin : g_queue
+    logic [255:0] data;
+    logic [8:0]   index;
+
+    xdp_clock_gate u_gate_queue (
+      .clk         (clk),
+      .enable      (arrive && (queue_tail == 1'(j))),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clk[j])
+    );
+
+    always_ff @(posedge queue_clk[j]) begin
+      data  <= arrive_data;
+      index <= arrive_index;
     end
   end
 
-  assign beat_take = beat_valid && !skid_valid;
+  assign head_data  = queue_head ? g_queue[1].data : g_queue[0].data;
+  assign head_index = queue_head ? g_queue[1].index : g_queue[0].index;
+  assign beat_valid = (queue_count != 2'd0);
+  assign beat_data  = head_high ? head_data[255:128] : head_data[127:0];
+  assign beat_last  = head_high && (head_index[6:0] == 7'd127);
+  assign beat_unit  = head_index[8:7];
+  assign beat_take  = beat_valid && !skid_valid;
+  assign pop        = beat_take && head_high;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      fetch_valid <= 1'b0;
-      fetch_high  <= 1'b0;
-      fetch_index <= '0;
+      queue_count <= '0;
+      queue_head  <= 1'b0;
+      queue_tail  <= 1'b0;
+      head_high   <= 1'b0;
     end
-    else if (arrive) begin
-      fetch_valid <= 1'b1;
-      fetch_high  <= beat_take;
-      fetch_index <= arrive_index;
+    else begin
+      queue_count <= queue_count + 2'(arrive) - 2'(pop);
+      if (arrive)
+        queue_tail <= !queue_tail;
+      if (pop)
+        queue_head <= !queue_head;
+      if (beat_take)
+        head_high <= !head_high;
     end
-    else if (fetch_valid && beat_take) begin
-      fetch_valid <= !fetch_high;
-      fetch_high  <= 1'b1;
-    end
-  end
-
-  xdp_clock_gate u_gate_fetch (
-    .clk         (clk),
-    .enable      (arrive),
-    .test_enable (scan_en),
-    .gated_clk   (fetch_clk)
-  );
-
-  always_ff @(posedge fetch_clk) begin
-    fetch_data <= arrive_data;
   end
 
   // ==========================================================================

@@ -114,12 +114,12 @@ module xdp_spill (
   logic [9:0]  ev_fill_index;
   logic [9:0]  ev_read_index;
   logic [9:0]  ev_buffer_used;
-  logic        ev_port_free;
+  logic        ev_issue_allowed;
   logic        ev_issue;
 
-  assign ev_port_free   = !ev_req || ev_gnt;
-  assign ev_buffer_used = ev_issue_index - ev_read_index;
-  assign ev_issue       = evicting && ev_port_free && (ev_issue_index != job_end) && (ev_buffer_used < 10'd128);
+  assign ev_buffer_used   = ev_issue_index - ev_read_index;
+  assign ev_issue_allowed = evicting && (ev_issue_index != job_end) && (ev_buffer_used < 10'd128);
+  assign ev_issue         = ev_issue_allowed && (!ev_req || ev_gnt);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -138,49 +138,90 @@ module xdp_spill (
   end
 
   // ==========================================================================
-  // Evict: buffer reads into the write channel
+  // Evict: buffer
   // ==========================================================================
 
+  // Every macro input is driven by a register. Returning data is registered
+  // and written one cycle after ev_rvalid, and a buffer read is decided one
+  // cycle ahead of its access. Writes win a macro and a read that meets one
+  // waits a cycle.
+  logic          ev_return_clk;
+  logic [255:0]  ev_return_data;
+  logic [1:0]    ev_return_write;
   logic          ev_read_zero;
   logic          ev_read_present;
   logic          ev_read_conflict;
   logic          ev_read;
+  logic [1:0]    ev_landing_used;
+  logic          ev_landing_free;
+  logic          ev_pop;
+  logic [1:0]    ev_macro_ce;
+  logic [1:0]    ev_macro_we;
+  logic [5:0]    ev_macro_row [2];
+  logic [255:0]  ev_macro_rdata [2];
+  logic          ev_access;
+  logic          ev_access_zero;
+  logic          ev_access_last;
+  logic          ev_access_macro;
   logic          ev_arrive;
   logic          ev_arrive_zero;
   logic          ev_arrive_last;
   logic          ev_arrive_macro;
   logic [255:0]  ev_arrive_data;
-  logic [1:0]    ev_macro_write;
-  logic [1:0]    ev_macro_read;
-  logic [255:0]  ev_macro_rdata [2];
   logic [5:0]    aw_index;
-  logic          w_fetch_valid;
-  logic          w_skid_valid;
 
+  xdp_clock_gate u_gate_ev_return (
+    .clk         (clk),
+    .enable      (ev_rvalid),
+    .test_enable (scan_en),
+    .gated_clk   (ev_return_clk)
+  );
+
+  always_ff @(posedge ev_return_clk) begin
+    ev_return_data <= ev_rdata;
+  end
+
+  // Units whose written bit is clear are sent as zeros and take no buffer
+  // row, but their blocks still pass the read pipeline in order. The write
+  // data of a burst follows its address, and a read is made only while the
+  // landing queue has room for it on arrival.
   assign ev_read_zero     = !job_list[ev_read_index[8:7]];
   assign ev_read_present  = ev_read_zero || (ev_read_index < ev_fill_index);
   assign ev_read_conflict = !ev_read_zero && ev_rvalid && (ev_fill_index[0] == ev_read_index[0]);
-
-  // The write data of a burst follows its address, and a buffer read is made
-  // only when the fetch register will be free on its arrival.
-  assign ev_read = evicting && (ev_read_index != job_end) && ev_read_present && !ev_read_conflict
-                 && (aw_index > ev_read_index[9:4])
-                 && (ev_arrive ? (!w_fetch_valid && !w_skid_valid) : (!w_fetch_valid || !w_skid_valid));
+  assign ev_landing_free  = (ev_landing_used != 2'd2) || ev_pop;
+  assign ev_read          = evicting && (ev_read_index != job_end) && ev_read_present && !ev_read_conflict
+                          && (aw_index > ev_read_index[9:4]) && ev_landing_free;
 
   always_comb begin
-    for (int j = 0; j < 2; j++) begin
-      ev_macro_write[j] = ev_rvalid && (ev_fill_index[0] == 1'(j));
-      ev_macro_read[j]  = ev_read && !ev_read_zero && (ev_read_index[0] == 1'(j));
+    for (int j = 0; j < 2; j++)
+      ev_return_write[j] = ev_rvalid && (ev_fill_index[0] == 1'(j));
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ev_macro_ce <= '0;
+      ev_macro_we <= '0;
     end
+    else begin
+      for (int j = 0; j < 2; j++) begin
+        ev_macro_ce[j] <= ev_return_write[j] || (ev_read && !ev_read_zero && (ev_read_index[0] == 1'(j)));
+        ev_macro_we[j] <= ev_return_write[j];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 2; j++)
+      ev_macro_row[j] <= ev_return_write[j] ? ev_fill_index[6:1] : ev_read_index[6:1];
   end
 
   for (genvar j = 0; j < 2; j++) begin : g_evict_buffer
     xdp_sram_64x256 u_sram (
       .clk   (clk),
-      .ce    (ev_macro_write[j] || ev_macro_read[j]),
-      .we    (ev_macro_write[j]),
-      .addr  (ev_macro_write[j] ? ev_fill_index[6:1] : ev_read_index[6:1]),
-      .wdata (ev_rdata),
+      .ce    (ev_macro_ce[j]),
+      .we    (ev_macro_we[j]),
+      .addr  (ev_macro_row[j]),
+      .wdata (ev_return_data),
       .rdata (ev_macro_rdata[j])
     );
   end
@@ -192,6 +233,11 @@ module xdp_spill (
       ev_issue_index  <= '0;
       ev_fill_index   <= '0;
       ev_read_index   <= '0;
+      ev_landing_used <= '0;
+      ev_access       <= 1'b0;
+      ev_access_zero  <= 1'b0;
+      ev_access_last  <= 1'b0;
+      ev_access_macro <= 1'b0;
       ev_arrive       <= 1'b0;
       ev_arrive_zero  <= 1'b0;
       ev_arrive_last  <= 1'b0;
@@ -211,57 +257,77 @@ module xdp_spill (
         if (ev_read)
           ev_read_index <= ev_read_index + 10'd1;
       end
-      ev_arrive       <= ev_read;
-      ev_arrive_zero  <= ev_read_zero;
-      ev_arrive_last  <= (ev_read_index[3:0] == 4'd15);
-      ev_arrive_macro <= ev_read_index[0];
+      ev_landing_used <= ev_landing_used + 2'(ev_read) - 2'(ev_pop);
+      ev_access       <= ev_read;
+      ev_access_zero  <= ev_read_zero;
+      ev_access_last  <= (ev_read_index[3:0] == 4'd15);
+      ev_access_macro <= ev_read_index[0];
+      ev_arrive       <= ev_access;
+      ev_arrive_zero  <= ev_access_zero;
+      ev_arrive_last  <= ev_access_last;
+      ev_arrive_macro <= ev_access_macro;
     end
   end
 
   // ==========================================================================
-  // Evict: write channel
+  // Evict: landing queue and write channel
   // ==========================================================================
 
-  // Three registers hold beats: axi_wdata, the skid register and the fetch
-  // register. axi_wready reaches only the valid flags and two clock gates.
+  // Two beats wait in the queue. axi_wready reaches only the valid flags and
+  // two clock gates, and the queue is emptied into axi_wdata or the skid
+  // register on registered state alone.
+  logic          ev_queue_head;
+  logic          ev_queue_tail;
+  logic [1:0]    ev_queue_count;
+  logic [1:0]    ev_queue_clk;
   logic          w_beat_valid;
   logic [255:0]  w_beat_data;
   logic          w_beat_last;
+  logic          w_skid_valid;
   logic          w_take;
   logic          w_open;
-  logic [255:0]  w_fetch_data;
-  logic          w_fetch_last;
   logic [255:0]  w_skid_data;
   logic          w_skid_last;
-  logic          w_fetch_clk;
   logic          w_skid_clk;
   logic          w_out_clk;
 
-  assign w_beat_valid = w_fetch_valid || ev_arrive;
-  assign w_beat_data  = w_fetch_valid ? w_fetch_data : ev_arrive_data;
-  assign w_beat_last  = w_fetch_valid ? w_fetch_last : ev_arrive_last;
-  assign w_take       = w_beat_valid && !w_skid_valid;
-  assign w_open       = !axi_wvalid || axi_wready;
+  for (genvar j = 0; j < 2; j++) begin : g_evict_queue
+    logic [255:0] data;
+    logic         last;
 
-  always_ff @(posedge clk) begin
-    if (reset)
-      w_fetch_valid <= 1'b0;
-    else if (ev_arrive)
-      w_fetch_valid <= w_skid_valid;
-    else if (w_take)
-      w_fetch_valid <= 1'b0;
+    xdp_clock_gate u_gate_queue (
+      .clk         (clk),
+      .enable      (ev_arrive && (ev_queue_tail == 1'(j))),
+      .test_enable (scan_en),
+      .gated_clk   (ev_queue_clk[j])
+    );
+
+    always_ff @(posedge ev_queue_clk[j]) begin
+      data <= ev_arrive_data;
+      last <= ev_arrive_last;
+    end
   end
 
-  xdp_clock_gate u_gate_w_fetch (
-    .clk         (clk),
-    .enable      (ev_arrive && w_skid_valid),
-    .test_enable (scan_en),
-    .gated_clk   (w_fetch_clk)
-  );
+  assign w_beat_valid = (ev_queue_count != 2'd0);
+  assign w_beat_data  = ev_queue_head ? g_evict_queue[1].data : g_evict_queue[0].data;
+  assign w_beat_last  = ev_queue_head ? g_evict_queue[1].last : g_evict_queue[0].last;
+  assign w_take       = w_beat_valid && !w_skid_valid;
+  assign w_open       = !axi_wvalid || axi_wready;
+  assign ev_pop       = w_take;
 
-  always_ff @(posedge w_fetch_clk) begin
-    w_fetch_data <= ev_arrive_data;
-    w_fetch_last <= ev_arrive_last;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ev_queue_head  <= 1'b0;
+      ev_queue_tail  <= 1'b0;
+      ev_queue_count <= '0;
+    end
+    else begin
+      ev_queue_count <= ev_queue_count + 2'(ev_arrive) - 2'(ev_pop);
+      if (ev_arrive)
+        ev_queue_tail <= !ev_queue_tail;
+      if (ev_pop)
+        ev_queue_head <= !ev_queue_head;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -477,113 +543,167 @@ module xdp_spill (
   end
 
   // ==========================================================================
-  // Refill: buffer reads into the bank port
+  // Refill: buffer
   // ==========================================================================
 
+  // Every macro input is driven by a register. A beat is written one cycle
+  // after r_valid_q from its own copy of the data, and a buffer read is
+  // decided one cycle ahead of its access. Writes win a macro and a read
+  // that meets one waits a cycle.
+  logic          rf_write_clk;
+  logic [255:0]  rf_write_data;
+  logic [1:0]    rf_fill_write;
   logic          rf_read_conflict;
   logic          rf_read;
+  logic [1:0]    rf_used;
+  logic          rf_room;
+  logic [1:0]    rf_macro_ce;
+  logic [1:0]    rf_macro_we;
+  logic [5:0]    rf_macro_row [2];
+  logic [255:0]  rf_macro_rdata [2];
+  logic          rf_access;
+  logic [8:0]    rf_access_index;
   logic          rf_arrive;
   logic [8:0]    rf_arrive_index;
   logic [255:0]  rf_arrive_data;
-  logic [1:0]    rf_macro_write;
-  logic [1:0]    rf_macro_read;
-  logic [255:0]  rf_macro_rdata [2];
-  logic          rf_fetch_valid;
-  logic [255:0]  rf_fetch_data;
-  logic [8:0]    rf_fetch_index;
-  logic          rf_open;
-  logic          rf_take;
-  logic [255:0]  rf_beat_data;
-  logic [8:0]    rf_beat_index;
-  logic          rf_fetch_clk;
-  logic          rf_out_clk;
 
-  assign rf_open          = !rf_req || rf_gnt;
+  xdp_clock_gate u_gate_rf_write (
+    .clk         (clk),
+    .enable      (r_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (rf_write_clk)
+  );
+
+  always_ff @(posedge rf_write_clk) begin
+    rf_write_data <= r_data_q;
+  end
+
+  // rf_used counts the blocks read from the buffer and not yet granted on
+  // the bank port. Two fit in the landing queue, and a grant in this cycle
+  // frees one, which keeps the port at one request every two cycles.
+  assign rf_room          = (rf_used != 2'd2) || rf_gnt;
   assign rf_read_conflict = r_valid_q && (r_fill_index[0] == rf_read_index[0]);
-  assign rf_read          = refilling && (rf_read_index != r_fill_index) && !rf_read_conflict
-                          && (rf_arrive ? (!rf_fetch_valid && rf_open) : (!rf_fetch_valid || rf_open));
+  assign rf_read          = refilling && (rf_read_index != r_fill_index) && !rf_read_conflict && rf_room;
 
   always_comb begin
-    for (int j = 0; j < 2; j++) begin
-      rf_macro_write[j] = r_valid_q && (r_fill_index[0] == 1'(j));
-      rf_macro_read[j]  = rf_read && (rf_read_index[0] == 1'(j));
+    for (int j = 0; j < 2; j++)
+      rf_fill_write[j] = r_valid_q && (r_fill_index[0] == 1'(j));
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rf_macro_ce <= '0;
+      rf_macro_we <= '0;
     end
+    else begin
+      for (int j = 0; j < 2; j++) begin
+        rf_macro_ce[j] <= rf_fill_write[j] || (rf_read && (rf_read_index[0] == 1'(j)));
+        rf_macro_we[j] <= rf_fill_write[j];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 2; j++)
+      rf_macro_row[j] <= rf_fill_write[j] ? r_fill_index[6:1] : rf_read_index[6:1];
   end
 
   for (genvar j = 0; j < 2; j++) begin : g_refill_buffer
     xdp_sram_64x256 u_sram (
       .clk   (clk),
-      .ce    (rf_macro_write[j] || rf_macro_read[j]),
-      .we    (rf_macro_write[j]),
-      .addr  (rf_macro_write[j] ? r_fill_index[6:1] : rf_read_index[6:1]),
-      .wdata (r_data_q),
+      .ce    (rf_macro_ce[j]),
+      .we    (rf_macro_we[j]),
+      .addr  (rf_macro_row[j]),
+      .wdata (rf_write_data),
       .rdata (rf_macro_rdata[j])
     );
   end
 
   assign rf_arrive_data = rf_macro_rdata[rf_arrive_index[0]];
-  assign rf_beat_data   = rf_fetch_valid ? rf_fetch_data : rf_arrive_data;
-  assign rf_beat_index  = rf_fetch_valid ? rf_fetch_index : rf_arrive_index;
-  assign rf_take        = (rf_fetch_valid || rf_arrive) && rf_open;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       rf_read_index   <= '0;
+      rf_used         <= '0;
+      rf_access       <= 1'b0;
+      rf_access_index <= '0;
       rf_arrive       <= 1'b0;
       rf_arrive_index <= '0;
-      rf_fetch_valid  <= 1'b0;
     end
     else begin
       if (start)
         rf_read_index <= '0;
       else if (rf_read)
         rf_read_index <= rf_read_index + 10'd1;
-      rf_arrive       <= rf_read;
-      rf_arrive_index <= rf_read_index[8:0];
-      if (rf_arrive)
-        rf_fetch_valid <= !rf_open;
-      else if (rf_take)
-        rf_fetch_valid <= 1'b0;
+      rf_used         <= rf_used + 2'(rf_read) - 2'(rf_gnt);
+      rf_access       <= rf_read;
+      rf_access_index <= rf_read_index[8:0];
+      rf_arrive       <= rf_access;
+      rf_arrive_index <= rf_access_index;
     end
   end
 
-  xdp_clock_gate u_gate_rf_fetch (
-    .clk         (clk),
-    .enable      (rf_arrive && !rf_open),
-    .test_enable (scan_en),
-    .gated_clk   (rf_fetch_clk)
-  );
+  // ==========================================================================
+  // Refill: landing queue and bank port
+  // ==========================================================================
 
-  always_ff @(posedge rf_fetch_clk) begin
-    rf_fetch_data  <= rf_arrive_data;
-    rf_fetch_index <= rf_arrive_index;
+  // The request is taken from the head of the queue, so rf_gnt only moves
+  // the head and the counts, and the queue registers are loaded on arrival.
+  logic          rf_queue_head;
+  logic          rf_queue_tail;
+  logic [1:0]    rf_queue_count;
+  logic [1:0]    rf_queue_next;
+  logic [1:0]    rf_queue_clk;
+  logic [8:0]    rf_head_index;
+  logic [8:0]    rf_other;
+
+  for (genvar j = 0; j < 2; j++) begin : g_refill_queue
+    logic [255:0] data;
+    logic [8:0]   index;
+
+    xdp_clock_gate u_gate_queue (
+      .clk         (clk),
+      .enable      (rf_arrive && (rf_queue_tail == 1'(j))),
+      .test_enable (scan_en),
+      .gated_clk   (rf_queue_clk[j])
+    );
+
+    always_ff @(posedge rf_queue_clk[j]) begin
+      data  <= rf_arrive_data;
+      index <= rf_arrive_index;
+    end
+  end
+
+  assign rf_queue_next = rf_queue_count + 2'(rf_arrive) - 2'(rf_gnt);
+  assign rf_other      = rf_queue_head ? g_refill_queue[0].index : g_refill_queue[1].index;
+  assign rf_bank       = {rf_head_index[8:7], rf_head_index[0]};
+  assign rf_row        = {job_slot, rf_head_index[6:1]};
+  assign rf_wdata      = rf_queue_head ? g_refill_queue[1].data : g_refill_queue[0].data;
+
+  // The head index is kept in its own register, so the bank and row seen by
+  // the store's arbiter come straight from flops.
+  always_ff @(posedge clk) begin
+    if (rf_arrive && ((rf_queue_count == 2'd0) || (rf_gnt && (rf_queue_count == 2'd1))))
+      rf_head_index <= rf_arrive_index;
+    else if (rf_gnt)
+      rf_head_index <= rf_other;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      rf_req  <= 1'b0;
-      rf_bank <= '0;
-      rf_row  <= '0;
+      rf_queue_head  <= 1'b0;
+      rf_queue_tail  <= 1'b0;
+      rf_queue_count <= '0;
+      rf_req         <= 1'b0;
     end
-    else if (rf_take) begin
-      rf_req  <= 1'b1;
-      rf_bank <= {rf_beat_index[8:7], rf_beat_index[0]};
-      rf_row  <= {job_slot, rf_beat_index[6:1]};
+    else begin
+      rf_queue_count <= rf_queue_next;
+      rf_req         <= (rf_queue_next != 2'd0);
+      if (rf_arrive)
+        rf_queue_tail <= !rf_queue_tail;
+      if (rf_gnt)
+        rf_queue_head <= !rf_queue_head;
     end
-    else if (rf_gnt) begin
-      rf_req <= 1'b0;
-    end
-  end
-
-  xdp_clock_gate u_gate_rf_out (
-    .clk         (clk),
-    .enable      (rf_take),
-    .test_enable (scan_en),
-    .gated_clk   (rf_out_clk)
-  );
-
-  always_ff @(posedge rf_out_clk) begin
-    rf_wdata <= rf_beat_data;
   end
 
   // ==========================================================================
@@ -597,7 +717,7 @@ module xdp_spill (
 
   assign evict_end  = evicting && (b_count == job_bursts);
   assign refill_end = refilling && !axi_arvalid && ((ar_index == job_bursts) || error) && (r_bursts == ar_index)
-                    && !r_valid_q && (rf_read_index == r_fill_index) && !rf_arrive && !rf_fetch_valid && (!rf_req || rf_gnt);
+                    && !r_valid_q && (rf_read_index == r_fill_index) && (rf_used == 2'd0);
 
   always_ff @(posedge clk) begin
     if (reset) begin
