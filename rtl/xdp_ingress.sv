@@ -129,6 +129,7 @@ module xdp_ingress #(
   end
 
   logic                  skid_busy;
+  logic                  stalled;
   logic                  skid_busy_west;
 
   xdp_pt_out #(
@@ -142,6 +143,7 @@ module xdp_ingress #(
     .cross_valid (cross_valid),
     .cross_beat  (cross_beat),
     .skid_busy   (skid_busy),
+    .stalled     (stalled),
     .pt_valid    (pt_valid),
     .pt_ready    (pt_ready),
     .pt_beat     ({pt_data, pt_last, pt_slot, pt_column})
@@ -153,7 +155,7 @@ module xdp_ingress #(
     if (reset)
       skid_busy_west <= 1'b0;
     else
-      skid_busy_west <= skid_busy;
+      skid_busy_west <= skid_busy || stalled;
   end
 
   // ==========================================================================

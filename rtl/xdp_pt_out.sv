@@ -19,6 +19,9 @@ module xdp_pt_out #(
   // high while the skid buffer holds a beat, registered
   output logic                  skid_busy,
 
+  // high while the fabric holds a presented beat, registered
+  output logic                  stalled,
+
   // pass-through out
   output logic                  pt_valid,
   input  logic                  pt_ready,
@@ -145,6 +148,15 @@ module xdp_pt_out #(
     pt_beat <= skid_busy ? skid_head : east_beat;
     if (port_reset)
       pt_beat[LAST_BIT] <= 1'b0;
+  end
+
+  // Back-pressure reaches wr_ready even when no beat is arriving, so the
+  // host stops as soon as the fabric does.
+  always_ff @(posedge clk) begin
+    if (reset)
+      stalled <= 1'b0;
+    else
+      stalled <= pt_valid && !pt_ready;
   end
 
   always_ff @(posedge clk) begin
