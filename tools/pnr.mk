@@ -7,3 +7,8 @@
 # log goes beside the stage's database.
 PNR_THREADS ?= 6
 PNR          = laypnr -exit -no_splash -threads $(PNR_THREADS) -log $(@D)/pnr.log
+PNR_SCRIPT   = laypnr -exit -no_splash -threads $(PNR_THREADS)
+
+# Settings that only laypnr has, sourced by the layout scripts at their hooks
+export PNR_HOOKS := $(CURDIR)/tools/hooks
+PNR_HOOK_FILES   := $(wildcard tools/hooks/*.tcl)
