@@ -7,6 +7,7 @@
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/sim.mk
 
 # ---------------------------------------------------------------- layout
 DESIGN    := $(DESIGN_TOP)
@@ -23,7 +24,10 @@ export BUILD_DIR := $(PNR_DIR)
 FLOORPLAN_INPUTS := $(NETLIST) $(SDC_FILES) $(DONT_USE) $(addprefix $(FLOW_DIR)/,setup.tcl scan.tcl floorplan.tcl)
 PDN_INPUTS       := $(PNR_DIR)/floorplan/$(DESIGN).odb $(addprefix $(FLOW_DIR)/,setup.tcl pdn.tcl)
 PLACE_INPUTS     := $(PNR_DIR)/pdn/$(DESIGN).odb $(SDC_FILES) $(DONT_USE) $(addprefix $(FLOW_DIR)/,setup.tcl scan.tcl place.tcl)
-GROUTE_INPUTS    := $(PNR_DIR)/place/$(DESIGN).odb $(SDC_FILES) $(addprefix $(FLOW_DIR)/,setup.tcl groute.tcl)
+CTS_INPUTS       := $(PNR_DIR)/place/$(DESIGN).odb $(SDC_FILES) $(DONT_USE) $(PNR_HOOK_FILES) $(addprefix $(FLOW_DIR)/,setup.tcl clocks.tcl cts.tcl)
+GROUTE_INPUTS    := $(PNR_DIR)/cts/$(DESIGN).odb $(SDC_FILES) $(DONT_USE) $(PNR_HOOK_FILES) $(addprefix $(FLOW_DIR)/,setup.tcl groute.tcl)
+ROUTE_INPUTS     := $(PNR_DIR)/groute/$(DESIGN).odb $(SDC_FILES) $(addprefix $(FLOW_DIR)/,setup.tcl route.tcl)
+ECO_INPUTS       := $(PNR_DIR)/route/$(DESIGN).odb $(SDC_FILES) $(DONT_USE) $(PNR_HOOK_FILES) $(addprefix $(FLOW_DIR)/,setup.tcl eco.tcl)
 
 # A stage runs again only when the content of its inputs changes. Its stamp
 # holds their checksums and is rewritten only when they differ.
@@ -44,17 +48,54 @@ endef
 $(eval $(call layout_stage,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call layout_stage,pdn,$(PDN_INPUTS)))
 $(eval $(call layout_stage,place,$(PLACE_INPUTS)))
+$(eval $(call layout_stage,cts,$(CTS_INPUTS)))
 $(eval $(call layout_stage,groute,$(GROUTE_INPUTS)))
+$(eval $(call layout_stage,route,$(ROUTE_INPUTS)))
+$(eval $(call layout_stage,eco,$(ECO_INPUTS)))
 
 .PHONY: FORCE
 FORCE:
 
+# ---------------------------------------------------------------- final views
+# The routed DEF and netlist, and the GDS streamed from them with the kit's
+# cell layouts. The memories have no layout and stay black boxes.
+FINAL_DIR   := $(PNR_DIR)/final
+FINAL_STAGE ?= eco
+KLAYOUT     ?= klayout
+
+$(FINAL_DIR)/$(DESIGN).gds: $(PNR_DIR)/$(FINAL_STAGE)/$(DESIGN).odb flow/gds.py
+	mkdir -p $(@D)
+	cp $(PNR_DIR)/$(FINAL_STAGE)/$(DESIGN).def $(PNR_DIR)/$(FINAL_STAGE)/$(DESIGN).v $(@D)/
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd def_path=$(@D)/$(DESIGN).def -rd gds_path=$@ \
+	    -rd top_name=$(DESIGN) -r flow/gds.py > $(@D)/gds.log 2>&1 || { tail -5 $(@D)/gds.log; rm -f $@; exit 1; }
+	tail -1 $(@D)/gds.log
+
+.PHONY: finish
+finish: $(FINAL_DIR)/$(DESIGN).gds
+
 # ---------------------------------------------------------------- checks
-.PHONY: check-floorplan early picture
+.PHONY: check-floorplan check-final check-layout-cells clock-report early picture
 
 check-floorplan: $(PNR_DIR)/place/$(DESIGN).odb
 	CHECK_STAGE=floorplan $(OPENROAD) -no_init -no_splash -exit -threads 2 scripts/check_floorplan.tcl
 	CHECK_STAGE=place $(OPENROAD) -no_init -no_splash -exit -threads 2 scripts/check_floorplan.tcl
+
+# The routed layout against the same targets, with the SLVT share
+check-final: $(FINAL_DIR)/$(DESIGN).gds
+	CHECK_STAGE=final $(OPENROAD) -no_init -no_splash -exit -threads 2 scripts/check_floorplan.tcl
+
+# Every netlist and DEF that the flow writes
+LAYOUT_CELL_FILES = $(SYNTH_NETLIST) $(PNR_DIR)/place/$(DESIGN).v \
+                    $(foreach stage,floorplan pdn place cts groute route eco,$(PNR_DIR)/$(stage)/$(DESIGN).def) \
+                    $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).def
+
+check-layout-cells: $(FINAL_DIR)/$(DESIGN).gds
+	$(MAKE) --no-print-directory check-cells CHECK_CELLS_FILES="$(LAYOUT_CELL_FILES)"
+
+# Skew and insertion delay at the port registers and at the memories
+CLOCK_STAGE ?= $(FINAL_STAGE)
+clock-report: $(PNR_DIR)/$(CLOCK_STAGE)/$(DESIGN).odb
+	CLOCK_STAGE=$(CLOCK_STAGE) $(PNR_SCRIPT) scripts/clock_report.tcl
 
 early: $(PNR_DIR)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(PNR_DIR)/place/$(DESIGN).def
@@ -65,3 +106,27 @@ picture: $(PNR_DIR)/groute/$(DESIGN).odb
 	for stage in place groute; do \
 	    PICTURE_STAGE=$$stage QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/picture.py || exit 1; \
 	done
+
+# ---------------------------------------------------------------- sign-off
+# The whole sign-off run goes in the background with its own log, while the
+# project's checks run beside it. Each check is run even when one fails.
+SIGNOFF_LOG := $(PNR_DIR)/signoff.log
+PROJECT_CHECKS := check-layout-cells scan-shift xcheck check-floorplan check-final clock-report
+
+.PHONY: signoff project-checks
+signoff: finish
+	signoff run signoff/$(DESIGN).toml > $(SIGNOFF_LOG) 2>&1 & signoff_pid=$$!; \
+	failed=""; \
+	for check in $(PROJECT_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v \
+	        > $(PNR_DIR)/$$check.log 2>&1 || failed="$$failed $$check"; \
+	done; \
+	wait $$signoff_pid; signoff_status=$$?; \
+	tail -3 $(SIGNOFF_LOG); \
+	if [ -n "$$failed" ]; then echo "project checks failed:$$failed"; fi; \
+	test $$signoff_status -eq 0 -a -z "$$failed"
+
+# ---------------------------------------------------------------- continuous integration
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

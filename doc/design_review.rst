@@ -47,7 +47,7 @@ the top-level testbench (``+test=NAME``).
        because ``wr_ready`` is registered and stops ingress a cycle late.
      - Displacement only into an unreserved entry. The buffer has its own
        read, XOR and write-back path.
-     - ``background``
+     - ``evict_bg``
    * - R4
      - high
      - Accumulators are never cleared, so a second stripe in a slot starts
@@ -55,7 +55,7 @@ the top-level testbench (``+test=NAME``).
        memory fails at once.
      - A written bit for each slot and parity unit. A clear bit makes an
        update XOR with zero, and close and eviction read the unit as zero.
-     - ``reuse``, netlist runs from random and all-ones starts
+     - ``two_stripes``, netlist runs from random and all-ones starts
    * - R5
      - high
      - Close starts while an update of the slot waits in the pending buffer,
@@ -63,7 +63,7 @@ the top-level testbench (``+test=NAME``).
      - A count of outstanding updates for each slot. Close and eviction wait
        until the slot is quiet, and new units are refused once either is
        requested.
-     - ``background``
+     - ``evict_bg``
    * - R6
      - high
      - A core reset in mid-burst leaves the slave waiting for the rest of the
@@ -71,7 +71,7 @@ the top-level testbench (``+test=NAME``).
      - ``rst_n`` is also the AXI4 reset of both ends. A response other than
        OKAY sets the slot's spill error, a failed eviction keeps the slot
        open and a failed refill leaves it FAILED.
-     - ``spill``, ``core_reset``
+     - ``spill_errors``, ``reset_core``
    * - R7
      - medium
      - A repeated column cancels itself from the parity, close after n - 1
@@ -86,7 +86,7 @@ the top-level testbench (``+test=NAME``).
        transfer completes into logic that is already in reset.
      - Synchronous assertion with an early port reset (see F4), in place of
        the combinational gating first planned.
-     - ``core_reset``, ``fw_reset``
+     - ``reset_core``, ``reset_fw``
    * - R9
      - medium
      - Clocking the banks early gives the read path slack that it doesn't
@@ -123,7 +123,7 @@ the top-level testbench (``+test=NAME``).
        columns are dropped as repeats.
      - The mask stays readable after EVICT, can be written while the slot is
        IDLE or FAILED, and REFILL keeps it.
-     - ``mask``
+     - ``mask_roundtrip``
    * - F2
      - high
      - An update displaced near the end of the first unit of a reused slot is
@@ -131,14 +131,14 @@ the top-level testbench (``+test=NAME``).
        accumulator into the new one.
      - The written bit is sampled at dispatch and travels with the update
        through the lane and the pending buffer.
-     - ``background`` with reused slots
+     - ``evict_bg`` with reused slots
    * - F3
      - high
      - Two banks grant a displacement in the same cycle into one free pending
        entry, and one update is lost.
      - One reservation count shared by all bank arbiters. No cycle grants
        more displacements than there are unreserved entries.
-     - ``background``
+     - ``evict_bg``
    * - F4
      - high
      - Combinational gating of the handshake outputs by an asynchronous reset
@@ -146,7 +146,7 @@ the top-level testbench (``+test=NAME``).
        transfer that the block discards.
      - Both resets are synchronized for assertion too. Handshake output
        registers are cleared one cycle before the logic behind them.
-     - ``core_reset``, ``fw_reset``
+     - ``reset_core``, ``reset_fw``
    * - F5
      - medium
      - After a core reset in mid-unit the host sends the rest of the unit,
@@ -154,4 +154,4 @@ the top-level testbench (``+test=NAME``).
        firmware has just reopened.
      - A unit ends at ``wr_last``. A unit of any other length damages its
        slot, whose CLOSE is refused until it is opened again.
-     - ``core_reset``
+     - ``reset_core``

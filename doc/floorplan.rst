@@ -136,8 +136,12 @@ corner up, pins toward the core. The two code tables (fakeram_32x46, 6.08 x
 toward the east, which leaves 20 um between them and bank 0.
 
 Every gap between a macro and another macro or the core edge is either
-below one site (abutted) or at least 14 um wide, because narrower row pieces
-beside a macro get no tap. Macro edges are snapped to the site and row grid,
+narrower than a site beyond 0.08 um or at least 14 um wide, because
+narrower row pieces beside a macro get no tap. Macros that stand back to
+back are kept at least 0.08 um apart (0.122 um after snapping). Their
+obstructions on M1 to M4 run to their edges, and wide M4 shapes need
+0.072 um, so the 14 nm left by snapping alone, and 0.068 um after a first
+correction, broke the metal spacing. Macro edges are snapped to the site and row grid,
 which keeps them on the manufacturing grid.
 
 The macro positions are listed below, in microns from the die origin.
@@ -231,27 +235,38 @@ within them after global placement and after scan stitching.
 6.1 Structure
 -------------
 
-The grid has four layers. The rails and straps are listed below.
+The grid has five layers. The rails and straps are listed below.
 
-=====  ==========  ========  ============================  ======================
+=====  ==========  ========  ============================  ============================
 Layer  Direction   Width     Pitch                         Use
-=====  ==========  ========  ============================  ======================
+=====  ==========  ========  ============================  ============================
 M1     horizontal  0.018 um  0.27 um, alternating nets     rails
 M2     horizontal  0.018 um  0.27 um, alternating nets     rails, over M1
+M5     vertical    0.120 um  10.0 um per net, VSS midway   rails and memories to mesh
 M8     horizontal  0.300 um  2.70 um per net, VSS midway   mesh
 M9     vertical    1.600 um  10.0 um per net, VSS midway   straps, bump landing
-=====  ==========  ========  ============================  ======================
+=====  ==========  ========  ============================  ============================
 
-Each M9 strap drops a via stack of at most two cuts to every M2 rail of its
-net that it crosses, and to every M4 supply bar of a memory under it. The
-stacks pass M3 to M8 as small landing pads, so the signal layers keep
-nearly all their tracks.
+Each M5 strap takes a via stack from every M2 rail of its net that it
+crosses. The stack has one cut on each of V2, V3 and V4, and its pads on M3
+and M4 are kept to the minimum width and set on the routing tracks, so each
+pad takes a single M4 track. Where an M5 strap crosses an M8 strap of its
+net, every 2.7 um, a stack of single-cut pads on M6 and M7 joins them. The
+memories' M4 supply bars join the M5 straps that cross them through V4
+alone. M8 meets M9 with vias at a cut pitch of 0.114 um, because closer
+cuts break the kit's spacing.
 
-M8 runs parallel to the rails. An M8 strap that covered a rail of the other
-net would cut that rail off from every stack, so each M8 strap is centered
-on a rail of its own net and kept to 0.3 um, less than the 0.54 um between
-rails of one net. VSS straps lie 5 rows from VDD straps. M8 meets M9 with
-vias at a cut pitch of 0.114 um.
+The first grid took every rail straight up to M9. Its stacks stood every
+0.54 um under each M9 strap, and the grid builder widened their M6 to M8
+pads to the 1.6 um of the strap. Over the banks, where M6 is the only
+layer that crosses a column, the strap columns lost most of their M6
+tracks, and the global route overflowed along them (runs 14 to 17 of the
+run table). With the M5 straps the stacks that pass M6 are five times
+fewer.
+
+M8 runs parallel to the rails. Each M8 strap is centered on a rail of its
+own net and kept to 0.3 um, less than the 0.54 um between rails of one
+net.
 
 6.2 Static drop
 ---------------
@@ -264,25 +279,165 @@ net at the slow corner.
 
 The estimate below takes a load of 2.2 W/mm2 (about 200 mW over the core,
 of which 110 mW is SRAM power), that is 3.5 uA/um2 at 0.63 V, and a sheet
-resistance of 0.4 ohm for M8 and M9.
+resistance of 0.4 ohm for M8 and M9. A rail stack feeds 10 um of one row
+(9.5 uA), and a stack from M5 to M8 takes the current of five rails
+(48 uA).
 
 ===================================  ==================================  ========
 Part of the path                     Model                               Drop
 ===================================  ==================================  ========
 Rail between stacks (10 um)          M1 and M2 in parallel, 28 ohm/um    0.7 mV
+Stack from M2 to M5                  one cut each on V2 to V4, 46 ohm    0.4 mV
+M5 strap to the mesh (1.35 um)       3.9 ohm/um                          0.1 mV
+Stack from M5 to M8                  V5 to V7, 16 ohm                    0.8 mV
 M8 mesh, bump column to midline      3.6 ohm per square over 25 um       3.9 mV
 M9 strap, bump to midline            2.5 ohm per square over 25 um       2.7 mV
-Total                                                                    7.3 mV
+Total                                                                    8.6 mV
 ===================================  ==================================  ========
 
-The total is 1.2% of the supply. The figure is an estimate, and the
+The total is 1.4% of the supply. The figure is an estimate, and the
 sign-off IR analysis with the bump feed points is the measure.
 
 6.3 Feed points
 ---------------
 
 The power grid script writes the feed points for the IR analysis to
-``build/xdp_encoder/pdn/power_sources.toml``, as a ``[power.sources]``
-table with one list for each net. Each bump gives five points on the M9
-strap under it, 4 um apart across the 16 um of its pad, as
-``["M9", x, y]`` in microns. The file changes only when the outline does.
+``signoff/xdp_encoder.power.toml``, which the sign-off configuration
+includes. It holds a ``[power.sources]`` table with one list for each net.
+Each bump gives five points on the M9 strap under it, 4 um apart across the
+16 um of its pad, as ``["M9", x, y]`` in microns. The file is committed and
+changes only when the outline or the straps do.
+
+7 Clock tree
+============
+
+7.1 Trees
+---------
+
+Both clocks get a tree of their own, built from the LVT buffers BUFx4f,
+BUFx6f, BUFx8 and BUFx12f with BUFx12f at the root. The tree builder spends
+skew on timing unless it is bounded, so skew is held to 30 ps and the slew
+at the register pins is aimed at 45 ps at the slow corner, against the
+60 ps that applies at the typical corner. Clock wires are estimated as M5
+(19 ohm/um), because the platform's default of 51 ohm/um belongs to the
+lower layers and lengthened the first trees.
+
+The memories are taken off the clock before the tree is built, because the
+tree builder otherwise puts them on a tree of their own that arrives far
+from the registers that feed and read them. Afterwards each memory gets a
+buffer beside its clock pin. The buffer is fed from the net that feeds the
+leaf buffer of most registers near the pin, or from the net one level
+above, and its size is chosen from the tree's buffers. The feed and size
+that bring the memory nearest the mean arrival of those registers at both
+corners are kept. The registers near a pin are those within 30 um, the
+radius doubling until at least 16 are found.
+
+7.2 Targets
+-----------
+
+The clock targets are listed below. ``scripts/clock_report.tcl`` measures
+them (``make clock-report CLOCK_STAGE=cts``, ``groute`` or ``route``) and
+fails on a miss.
+
+=========================================  ===================================
+Quantity                                   Limit, at each corner
+=========================================  ===================================
+Registers on the paths of the data ports   within 5% of the period or 30 ps
+                                           of the clock's mean arrival,
+                                           whichever is wider
+Memory clock pin                           within 20 ps of the mean arrival
+                                           of the registers near its pin
+=========================================  ===================================
+
+7.3 Repair after the tree
+-------------------------
+
+The port budgets count from the mean clock arrival at the registers, which
+is known only once the tree stands, so the constraints are read again
+before repair. Setup is repaired at the slow corner with a 20 ps margin and
+hold at the fast corner with a 10 ps margin. Both corners carry the
+memories' typical view, whose inputs ask 50 ps of hold. The router's own
+buffering against crosstalk is turned off, since no limit of the block asks
+for it (``tools/README.rst``).
+
+8 Routing
+=========
+
+8.1 Global route
+----------------
+
+Global routing holds back a share of each layer's tracks for the detailed
+router. The routing stages hold back less on the horizontal layers than
+placement does, because the pads of the rail stacks are counted as
+blockages already. The shares are listed below.
+
+=====  =========  =======
+Layer  Placement  Routing
+=====  =========  =======
+M2     0.25       0.10
+M3     0.25       0.25
+M4     0.25       0.15
+M5     0.15       0.15
+M6     0.15       0.10
+M7     0.15       0.15
+=====  =========  =======
+
+Setup and hold are repaired again on the global routes, and the routes
+are updated around the changed cells. Detailed routing starts from a new
+global route of the repaired placement, and only where that route has no
+overflow. A run that accepts some names the number it accepts
+(``ROUTE_OVERFLOW_ALLOWED``), and its record says why.
+
+8.2 Memory pins
+---------------
+
+Every signal pin of the three memories lies on M4 at 0.012 um above a
+multiple of the 0.048 um track pitch, in the memory's own frame. A memory
+placed on the row grid can put its pins between the M4 tracks, and the
+router then finds no way into them. The floorplan script therefore lifts
+each memory by less than one pitch until its pins stand on the tracks. The
+banks of the south row stand 0.024 um above the core edge and those of the
+north row 0.012 um above the row grid.
+
+8.3 Detailed route and fill
+---------------------------
+
+Signals are routed on M2 to M7, and M8 and M9 carry only VDD and VSS.
+ASAP7 has no antenna rules, so the antenna check cannot find a fault. After
+routing every row is filled with FILLER and FILLERxp5 cells, the taps are
+kept, and the supply pins are connected again. The routed database and DEF
+are written before parasitics are extracted, since extraction drops the
+router's patches.
+
+The final views are written by ``make finish`` to
+``build/xdp_encoder/final``: the routed DEF, the netlist without fill and
+taps, and the GDS. The GDS is streamed by KLayout with the platform's layer
+map, with the standard cells kept as instances and filled from the kit's
+cell GDS. The memories have no GDS and stay empty, as black boxes.
+
+9 Flow
+======
+
+The layout is built by ``make`` in stages. Each stage writes its database
+and DEF under ``build/xdp_encoder/STAGE`` and runs again only when the
+content of its inputs changes. The stages and the checks are listed below.
+
+===================  ==========================================================
+Target               Result
+===================  ==========================================================
+floorplan            outline, memories, taps, pins and scan flops
+pdn                  power grid and ``signoff/xdp_encoder.power.toml``
+place                placement, scan chains, setup repair
+cts                  clock trees, memory taps, setup and hold repair
+groute               global route and repair on its wires
+route                detailed route, antenna check, fill, routed netlist
+eco                  hold repair on extracted wires, routed again
+finish               DEF, netlist and GDS in ``build/xdp_encoder/final``
+check-floorplan      floorplan and placed design held to the targets
+check-final          routed design held to the same targets and the SLVT
+                     share (35% of instances at most)
+check-layout-cells   every netlist and DEF of the flow against the cell list
+clock-report         clock targets of section 7.2 (``CLOCK_STAGE``)
+signoff              the whole sign-off run in the background, with the
+                     project's checks beside it
+===================  ==========================================================

@@ -112,10 +112,40 @@ proc snap_down {value pitch} {
   return [expr {floor($value / $pitch + 1e-6) * $pitch}]
 }
 
+# The memories' pins lie on M4 at its track pitch. A memory whose pins fall
+# between the tracks gives the router no way in, so each is lifted by less
+# than one pitch until its pins are on the tracks.
+proc pin_track_lift {master orient y} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $::macro_pin_layer]
+  set tracks [[$block findTrackGrid $layer] getGridY]
+  set offset [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $offset}]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq $layer} {
+          set pin [expr {([$box yMin] + [$box yMax]) / 2}]
+          if {$orient in {MX R180}} {
+            set pin [expr {[$master getHeight] - $pin}]
+          }
+          return [expr {($offset - $y - $pin) % $pitch}]
+        }
+      }
+    }
+  }
+  error "floorplan: [$master getName] has no signal pin on $::macro_pin_layer"
+}
+
 proc place_at {inst x y orient} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set y [expr {round(($::core_y + $y) * $dbu)}]
+  incr y [pin_track_lift [$inst getMaster] $orient $y]
   $inst setOrient $orient
-  $inst setLocation [expr {round(($::core_x + $x) * $dbu)}] [expr {round(($::core_y + $y) * $dbu)}]
+  $inst setLocation [expr {round(($::core_x + $x) * $dbu)}] $y
   $inst setPlacementStatus FIRM
 }
 
@@ -130,18 +160,20 @@ lassign [master_size [lindex $spill 0]] buffer_width buffer_height
 lassign [master_size [lindex $tables 0]] table_width table_height
 
 # Macros are set out from the east edge westward, each edge snapped to the
-# site grid so that no gap comes out narrower than asked.
+# site grid so that no gap comes out narrower than asked. Back-to-back
+# macros keep macro_spacing apart, since their obstructions on M1 to M4 run
+# to their edges and wide M4 shapes need 0.072 um.
 set x [expr {$core_width - $buffer_width}]
 set spill_x {}
 foreach gap [list 0 $spill_channel 0 $spill_channel] {
-  set x [snap_down [expr {$x - $gap}] $site_width]
+  set x [snap_down [expr {$x - max($gap, $macro_spacing)}] $site_width]
   set spill_x [linsert $spill_x 0 $x]
   set x [expr {$x - $buffer_width}]
 }
 
 set column_x {}
 foreach gap [list 0 $field_vchannel 0 $field_vchannel] {
-  set x [snap_down [expr {$x - $gap}] $site_width]
+  set x [snap_down [expr {$x - max($gap, $macro_spacing)}] $site_width]
   set column_x [linsert $column_x 0 $x]
   set x [expr {$x - $bank_width}]
 }
@@ -190,6 +222,10 @@ foreach inst $tables {
   place_at $inst $table_offset $y MY
   set y [snap_up [expr {$y + $table_height}] $row_height]
 }
+
+# Stretches of the pins are taken from the memories as lifted
+set readout_top [expr {double([[[lindex $readout end] getBBox] yMax]) / $dbu - $core_y}]
+set spill_y     [expr {double([[[lindex $spill 0] getBBox] yMin]) / $dbu - $core_y}]
 
 puts $report [format "%-22s %10.2f um" "field west edge" $field_x]
 puts $report [format "%-22s %10.2f um" "vertical channels" $field_vchannel]

@@ -15,36 +15,36 @@ add_global_connection -net $supply_ground -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power $supply_power -ground $supply_ground
 
-# ---------------------------------------------------------------- rails and M9 straps
-# VDD straps sit on a 10 um pitch and VSS straps halfway between them, so a
-# bump array of 50 um with VSS offset by 25 um lands on straps of its own net.
+# ---------------------------------------------------------------- rails and M5 straps
+# Rails join narrow M5 straps, whose stacks pass only M3 and M4. Stacks
+# from every rail up to M9 left a pad on M6 and M7 each 0.54 um under every
+# strap, and M6 is the only layer that crosses the bank columns.
 set strap_pitch  [expr {2 * ($strap_width + $strap_spacing)}]
 set strap_offset [expr {$bump_pitch / 4 - $strap_width / 2}]
+set riser_offset [expr {$strap_offset + ($strap_width - $riser_width) / 2}]
+set riser_spacing [expr {$strap_pitch / 2 - $riser_width}]
 
-define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
-  -pitch $strap_pitch -offset $strap_offset
-
-# Rails reach the straps through narrow via stacks, which leave the signal
-# layers M3 to M7 all but free.
+add_pdn_stripe -grid core -layer M5 -width $riser_width -spacing $riser_spacing \
+  -pitch $strap_pitch -offset $riser_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 2
+add_pdn_connect -grid core -layers {M2 M5} -min_width_layers {M3 M4} -ongrid {M3 M4}
 
-# The memories' M4 supply bars join the M9 straps that cross them.
+# The memories' M4 supply bars join the M5 straps that cross them.
 define_pdn_grid -name memories -macro -cells $macro_masters -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid memories -layers {M4 M9} -max_columns 2
+add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen
 
-# ---------------------------------------------------------------- M8 straps
-# M8 runs along the rails, so a strap must never cover a rail of the other
-# net or that rail loses its stacks. Each strap is centered on a rail of its
-# own net and kept narrower than the rail pitch. They are added to the built
-# grid in a second pass, because the grid builder takes rails without a
-# crossing layer directly above them for unconnected channels.
+# ---------------------------------------------------------------- M8 mesh and M9 straps
+# M8 runs along the rails. Each strap is centered on a rail of its own net
+# and kept narrower than the rail pitch, so it never covers a rail of the
+# other net. The upper layers are added to the built grid in a second pass,
+# because the grid builder takes rails without a crossing layer directly
+# above them for unconnected channels.
 proc lowest_rail {net} {
   set lowest ""
   foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
@@ -66,15 +66,20 @@ set mesh_spacing [expr {$mesh_rows * $row_height - $mesh_width}]
 set mesh_pitch   [expr {2 * $mesh_rows * $row_height}]
 set mesh_offset  [expr {$rail_y - $core_y - $mesh_width / 2}]
 
+# VDD straps sit on a 10 um pitch and VSS straps halfway between them, so a
+# bump array of 50 um with VSS offset by 25 um lands on straps of its own net.
 pdngen -reset
 define_pdn_grid -name built -existing
-define_pdn_grid -name mesh -voltage_domains CORE -starts_with POWER
-add_pdn_stripe -grid mesh -layer M8 -width $mesh_width -spacing $mesh_spacing \
+define_pdn_grid -name upper -voltage_domains CORE -pins M9 -starts_with POWER
+add_pdn_stripe -grid upper -layer M8 -width $mesh_width -spacing $mesh_spacing \
   -pitch $mesh_pitch -offset $mesh_offset
-add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
+add_pdn_stripe -grid upper -layer M9 -width $strap_width -spacing $strap_spacing \
+  -pitch $strap_pitch -offset $strap_offset
 
-# Where a rail's stack already joins M8 to M9 the via array has no room and
-# is left out. The strap is kept untrimmed, since that stack connects it.
+# Pads on M6 and M7 are kept to one cut, since V6 arrays break the via
+# spacing of the kit.
+add_pdn_connect -grid upper -layers {M5 M8} -min_width_layers {M6 M7} -ongrid {M6 M7}
+add_pdn_connect -grid upper -layers {M8 M9} -cut_pitch $top_cut_pitch
 pdngen -skip_trim
 
 foreach net [list $supply_power $supply_ground] {
@@ -108,7 +113,9 @@ set ground_columns [strap_centers $supply_ground M9]
 set bump_x [lindex $power_columns 0]
 set bump_y [expr {($die_height - $bump_pitch * floor($die_height / $bump_pitch)) / 2 + $bump_offset / 2}]
 
-set sources [open [stage_dir pdn]/power_sources.toml w]
+# The feed points go to the sign-off configuration. The file is committed
+# and changes only with the outline and the grid.
+set sources [open [file join [file dirname $flow_dir] signoff $design_name.power.toml] w]
 puts $sources "# Generated by flow/pdn.tcl: bump feed points on the M9 straps, in um"
 puts $sources "\[power.sources\]"
 foreach net [list $supply_power $supply_ground] columns [list $power_columns $ground_columns] \

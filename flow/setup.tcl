@@ -19,17 +19,20 @@ foreach vt $vt_flavors {
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 
-# Slow corner only until hold is repaired after the clock tree
-set slow_libs {}
-foreach vt $vt_flavors {
-  foreach group {AO_ OA_ SIMPLE_} {
-    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_${group}${vt}VT_SS_nldm_211120.lib.gz
+# Slow corner only until the clock tree. The fakeram views are typical only
+# and serve both corners.
+foreach {corner suffix} {slow SS fast FF} {
+  set ${corner}_libs {}
+  foreach vt $vt_flavors {
+    foreach group {AO_ OA_ SIMPLE_} {
+      lappend ${corner}_libs $platform_dir/lib/NLDM/asap7sc7p5t_${group}${vt}VT_${suffix}_nldm_211120.lib.gz
+    }
+    lappend ${corner}_libs $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_${suffix}_nldm_220122.lib.gz
+    lappend ${corner}_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${suffix}_nldm_220123.lib
   }
-  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz
-  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
-}
-foreach master $macro_masters {
-  lappend slow_libs $platform_dir/lib/NLDM/$master.lib
+  foreach master $macro_masters {
+    lappend ${corner}_libs $platform_dir/lib/NLDM/$master.lib
+  }
 }
 
 set site_name    asap7sc7p5t
@@ -50,6 +53,8 @@ set spill_channel      15.0
 set table_offset       20.0
 
 set macro_halo         2.16
+set macro_spacing      0.080
+set macro_pin_layer    M4
 
 # ---------------------------------------------------------------- taps
 set tap_master   TAPCELL_ASAP7_75t_R
@@ -73,6 +78,7 @@ set pin_sides {
 
 # ---------------------------------------------------------------- power grid
 set rail_width     0.018
+set riser_width    0.120
 set strap_width    1.600
 set strap_spacing  3.400
 set mesh_width     0.300
@@ -81,6 +87,9 @@ set bump_pitch     50.0
 set bump_offset    25.0
 set bump_pad       16.0
 set source_step    4.0
+
+# Cuts between M8 and M9 closer than this break the kit's via spacing
+set top_cut_pitch  0.114
 
 # ---------------------------------------------------------------- placement
 set place_density  0.60
@@ -92,6 +101,21 @@ set pt_out_name    u_ingress.u_pt_out
 set pt_out_strip   30.0
 set region_type    SUGGESTED
 set region_share   0.90
+
+# ---------------------------------------------------------------- clock tree
+set clock_root_buffer    BUFx12f_ASAP7_75t_L
+set clock_buffers        {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_estimate_layer M5
+set clock_max_skew       30.0
+set clock_max_slew       45.0
+set macro_clock_pin      clk
+set macro_radius         30.0
+set macro_neighbours     16
+
+# ---------------------------------------------------------------- repair after the tree
+# The fakeram inputs ask 50 ps of hold at every corner
+set hold_margin         10.0
+set groute_setup_margin 10.0
 
 # ---------------------------------------------------------------- scan
 set chain_count    16
@@ -115,8 +139,22 @@ set top_signal_layer M7
 # pin access and vias from below, and global routing holds back less there.
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 
+# Global routing for the router holds back less on the horizontal layers.
+# The pads of the rail stacks under every M5 strap are counted as blockages
+# already, and a quarter held back on top of them left the strap columns in
+# the horizontal channel over capacity.
+set route_layer_adjustments {M2 0.10 M3 0.25 M4 0.15 M5 0.15 M6 0.10 M7 0.15}
+
+# ---------------------------------------------------------------- detailed route
+
+# Fill must match the implant of the cells beside it, so every flavour is given
+set fill_masters {}
+foreach vt $vt_flavors {
+  lappend fill_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
 # ---------------------------------------------------------------- procedures
-proc read_libraries {} {
+proc read_libraries {{corners slow}} {
   read_lef $::tech_lef
   foreach lef $::cell_lefs {
     read_lef $lef
@@ -124,8 +162,17 @@ proc read_libraries {} {
   foreach master $::macro_masters {
     read_lef $::platform_dir/lef/$master.lef
   }
-  foreach lib $::slow_libs {
-    read_liberty $lib
+  if {[llength $corners] == 1} {
+    foreach lib [set ::[lindex $corners 0]_libs] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [set ::${corner}_libs] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -134,9 +181,16 @@ proc stage_dir {stage} {
   return $::build_dir/$stage
 }
 
-proc load_stage {stage} {
-  read_libraries
+proc load_stage {stage {corners slow}} {
+  read_libraries $corners
   read_db [stage_dir $stage]/$::design_name.odb
+}
+
+# Settings of the router that OpenROAD lacks are kept with the tools
+proc run_hook {name} {
+  if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)/$name.tcl]} {
+    source $::env(PNR_HOOKS)/$name.tcl
+  }
 }
 
 proc save_stage {stage} {
@@ -147,9 +201,9 @@ proc save_stage {stage} {
 
 # Names in the constraints that match nothing must stop the flow, so the
 # getters are made strict while the files are read.
-proc read_constraints {} {
+proc read_constraints {{clock_tree_built 0}} {
   set ::scan_en_free 1
-  set ::clock_tree_built 0
+  set ::clock_tree_built $clock_tree_built
   set getters {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   foreach getter $getters {
     rename ::$getter ::loose_$getter
@@ -223,4 +277,53 @@ proc dont_use_cells {} {
     }
   }
   set_dont_use $loaded
+}
+
+# Worst slack of one check at one corner, from the end points of every group
+proc corner_slack {corner kind} {
+  with_output_to_variable text [list report_checks -scene $corner -path_delay $kind \
+    -group_path_count 1 -format end]
+  set worst ""
+  foreach {line slack} [regexp -all -inline -line {(-?[0-9.]+) \((?:VIOLATED|MET)\)\s*$} $text] {
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc write_timing_reports {dir} {
+  foreach corner {slow fast} {
+    report_checks -path_delay max -scene $corner -group_path_count 20 -fields {slew cap fanout} \
+      -format full_clock_expanded > $dir/setup_$corner.rpt
+    report_checks -path_delay min -scene $corner -group_path_count 20 -fields {slew cap fanout} \
+      -format full_clock_expanded > $dir/hold_$corner.rpt
+  }
+  report_checks -path_delay max -group_path_count 200 -slack_max 0 -format end > $dir/endpoints.rpt
+  report_checks -path_delay min -group_path_count 200 -slack_max 0 -format end >> $dir/endpoints.rpt
+
+  set summary [open $dir/summary.rpt w]
+  foreach corner {slow fast} {
+    foreach {kind check} {max setup min hold} {
+      puts $summary [format "%-5s %-6s worst slack %9s ps" $corner $check [corner_slack $corner $kind]]
+    }
+  }
+  foreach command {{report_tns -max} {report_tns -min} {report_clock_skew -scene slow} report_design_area} {
+    with_output_to_variable text $command
+    puts -nonewline $summary $text
+  }
+  close $summary
+}
+
+# Tracks of overflow in a congestion report of the global router
+proc congestion_overflow {report} {
+  set file [open $report]
+  set overflow 0
+  while {[gets $file line] >= 0} {
+    if {[regexp {congestion:(\d+)} $line -> tracks]} {
+      incr overflow $tracks
+    }
+  }
+  close $file
+  return $overflow
 }

@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. runs.rst
-.. Layout runs of xdp_encoder through global route
+.. Layout runs of xdp_encoder
 .. ===========================================================================
 
 =======================
@@ -11,15 +11,20 @@ xdp_encoder layout runs
 ======
 
 Each run takes one synthesized netlist, named by the first twelve digits of
-its SHA-256, through floorplan, power grid, placement and global route, and
-changes one thing against the run it is compared with. The record of each
-run that decided something is kept beside this table.
+its SHA-256, through the layout stages, and changes one thing against the
+run it is compared with. The record of each run that decided something is
+kept beside this table.
 
-The results are listed below. Slacks are at the slow corner with ideal
-clocks, so hold is indicative only. TNS is in nanoseconds. Overflow is the
-number of tracks by which global routing exceeds capacity, summed over all
-gcell edges. Area is the design area of cells and macros. Detailed routing has not been run, so no run has
-a DRC count.
+The results are listed below. Up to run 16 the slacks are at the slow
+corner with ideal clocks, so hold is indicative only. From run 17 on the
+clocks are propagated, setup is read at the slow corner and hold at the
+fast one, and WNS and TNS leave out the 92 to 94 scan crossings into the
+firmware domain, which the functional constraints do not yet set apart
+(record of runs 15 to 17). "met" stands where no other endpoint misses.
+TNS is in nanoseconds. Overflow is the number of tracks by which global
+routing exceeds capacity, summed over all gcell edges, and from run 18 on
+it is that of the route stage. DRC is the count of router violations left.
+Area is the design area of cells and macros.
 
 ====  ======================  ============  ======  =========  =========  ======  ========  ====  ======
 Run   Change                  Netlist       Stage   WNS (ps)   TNS (ns)   Hold    Overflow  DRC   Area
@@ -52,10 +57,23 @@ Run   Change                  Netlist       Stage   WNS (ps)   TNS (ns)   Hold  
 13                                          groute  -13.5      -0.05      +7.9    5,286     --
 14    pin stretch fixed       6e6e30a8c42e  place   +20.1      0          +9.5    --        --    42,179
 14                                          groute  -159.9     -0.80      +8.8    4,188     --
+15    one-cut stack pads      6e6e30a8c42e  place   +19.8      0          +9.3    --        --    --
+15                                          groute  -26.8      -0.03      +8.5    3,775     --
+16    M5 straps               6e6e30a8c42e  place   +19.3      0          +8.9    --        --    --
+16                                          groute  +19.2      0          +8.2    2,140     --
+17    pads on tracks, tree    6e6e30a8c42e  groute  -2.8       -0.004     +2.1    322       --    42,885
+18    routing shares          6e6e30a8c42e  groute  met        0          +10.7   22        --    42,873
+18                                          route   failed     --         --      --        --    --
+19    memory pins on tracks   6e6e30a8c42e  route   failed     --         --      9         16    --
+20    memory gap, fill        6e6e30a8c42e  route   met        0          -42.5   110       4     43,152
+21    ungated macro taps      6e6e30a8c42e  route   met        0          -23.9   66        0     42,981
+21                                          eco     met        0          +7.4    --        0     --
 ====  ======================  ============  ======  =========  =========  ======  ========  ====  ======
 
-Runs 01 and 02 used the flow of the first round, without setup repair and
-with the 25 um channels, and report no hold. Run 10 stopped at the
+Run 18 stopped at pin access and run 19 at fill (record of runs 18 to
+22). The ECO of run 21 repaired hold on the routed database and was routed
+again. Runs 01 and 02 used the flow of the first round, without setup
+repair and with the 25 um channels, and report no hold. Run 10 stopped at the
 placement check, because the legalizer counts the tap cells under a
 placement blockage as faults. Runs 11 and 12 start from run 09, and run 12
 takes the netlist synthesized from the RTL of that time. In run 05 every
@@ -85,4 +103,7 @@ Run   Record                                           Decision
 11    Density cap in the vertical channels             no density cap in the channels
 13    Setup repaired again after legalization          second setup repair is kept
 14    Pass-through pins clear of the readout buffers   pin stretch taken from the placed buffers
+15    Rail stacks taken off M6 and M7                  M5 straps, stack pads on the tracks
+18    First detailed routes                            memory pins on tracks, 0.08 um between
+                                                       memories, ungated macro taps
 ====  ===============================================  ===============================================

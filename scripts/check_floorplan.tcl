@@ -62,7 +62,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
-  } elseif {[$master getType] ne "CORE_WELLTAP"} {
+  } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER} && ![string match FILLER* [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
@@ -71,6 +71,29 @@ set figure [format "utilization: %.1f%% (%.0f um2 of cells, %.0f um2 of macros) 
   [expr {100 * $utilization}] $cell_area $macro_area $stage]
 if {$stage eq "floorplan" && ($utilization > $core_utilization || $utilization < $core_utilization - 0.01)} {
   fail "$figure, target [expr {100 * $core_utilization}]%"
+} else {
+  pass $figure
+}
+
+# ---------------------------------------------------------------- threshold flavours
+# At most 35% of the standard-cell instances may be SLVT. Taps and fill
+# count on neither side.
+set slvt_share_max 0.35
+set logic 0
+set slvt  0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match FILLER* [$master getName]]} {
+    continue
+  }
+  incr logic
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set figure [format "flavours: %d of %d cells SLVT (%.1f%%)" $slvt $logic [expr {$logic ? 100.0 * $slvt / $logic : 0}]]
+if {$logic == 0 || $slvt > $slvt_share_max * $logic} {
+  fail "$figure, limit [expr {round(100 * $slvt_share_max)}]%"
 } else {
   pass $figure
 }
@@ -163,8 +186,11 @@ foreach inst $banks {
 }
 set field_failures $failures
 set site [expr {round($site_width * $dbu)}]
+# A memory may stand up to one M4 pitch off the edge, by which its pins are
+# lifted onto the tracks.
+set lift [expr {round(0.048 * $dbu)}]
 foreach box $south {
-  if {[$box yMin] != [$core yMin]} {
+  if {[$box yMin] < [$core yMin] || [$box yMin] - [$core yMin] >= $lift} {
     fail "field: south bank at y [microns [$box yMin]] is not flush with the core edge"
   }
 }
@@ -184,9 +210,10 @@ foreach row [list $south $north] {
   set wide 0
   for {set index 1} {$index < [llength $edges]} {incr index} {
     set gap [expr {[lindex $edges $index 0] - [lindex $edges [expr {$index - 1}] 1]}]
-    if {$gap >= $site && $gap < round($field_vchannel * $dbu) - $site} {
+    set abutted [expr {round($macro_spacing * $dbu) + $site}]
+    if {$gap >= $abutted && $gap < round($field_vchannel * $dbu) - $site} {
       fail "field: gap of [microns $gap] um between bank columns"
-    } elseif {$gap >= $site} {
+    } elseif {$gap >= $abutted} {
       incr wide
       lappend vchannels [microns $gap]
     }
@@ -332,7 +359,9 @@ set strap_layers {}
 set routing_failures $failures
 
 # Via stacks leave small pads on the layers they pass. Anything longer than
-# a pad on a signal layer is a strap.
+# a pad on a signal layer is a strap, except the narrow M5 straps that join
+# the rails to the mesh.
+set riser [expr {round($riser_width * $dbu)}]
 foreach net [list $supply_power $supply_ground] {
   set supply [$block findNet $net]
   if {$supply eq "NULL"} {
@@ -346,7 +375,8 @@ foreach net [list $supply_power $supply_ground] {
       }
       set name [$layer getName]
       dict set strap_layers $name 1
-      if {$name ni {M1 M2 M8 M9} && max([$wire getDX], [$wire getDY]) > $dbu} {
+      set riser_strap [expr {$name eq "M5" && [$wire getDX] <= $riser}]
+      if {$name ni {M1 M2 M8 M9} && !$riser_strap && max([$wire getDX], [$wire getDY]) > $dbu} {
         fail "routing: $net strap on $name at ([microns [$wire xMin]], [microns [$wire yMin]])"
         break
       }
@@ -363,7 +393,7 @@ foreach net [$block getNets] {
   }
 }
 if {$failures == $routing_failures} {
-  pass "routing: signals up to $top_layer, supply shapes on [lsort [dict keys $strap_layers]], straps on M1, M2, M8 and M9 only"
+  pass "routing: signals up to $top_layer, supply shapes on [lsort [dict keys $strap_layers]], straps on M1, M2, M8, M9 and [format %.3f $riser_width] um on M5 only"
 }
 
 # ---------------------------------------------------------------- placement region

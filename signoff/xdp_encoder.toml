@@ -3,7 +3,7 @@
 # Sign-off configuration of the flat block
 # ============================================================================
 
-include = "signoff/xdp_encoder.limits.toml"
+include = ["signoff/xdp_encoder.limits.toml", "signoff/xdp_encoder.power.toml"]
 design  = "design.json"
 
 [files]

@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh
+# Landing checks: function, cell list, layout through placement
+# ============================================================================
+set -u
+cd "$(dirname "$0")/.."
+
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name  ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
+    tail -25 "$log_dir/$name.log" | sed 's/^/      /'
+  fi
+}
+
+# ---------------------------------------------------------------- function
+# The bench, its mutants and the lock run beside the layout, on their own cores.
+signoff run signoff/xdp_encoder.toml --only lock,design,bench,mutants \
+  --out build/signoff/ci_function -j 4 > "$log_dir/function.log" 2>&1 &
+function_job=$!
+
+# ---------------------------------------------------------------- cell list
+step cells_selftest make cells-selftest
+
+# ---------------------------------------------------------------- layout through placement
+step place make place
+step cells_in_layout make check-cells \
+  CHECK_CELLS_FILES="build/xdp_encoder/synth/xdp_encoder.v build/xdp_encoder/place/xdp_encoder.def"
+step floorplan make check-floorplan
+step scan_shift make scan-shift
+step scan_shift_selftest make scan-shift-selftest
+step xcheck make xcheck
+step xcheck_selftest make xcheck-selftest
+step equivalence make equiv EQ_NETLIST=build/xdp_encoder/place/xdp_encoder.v EQ_SCAN=1 EQ_NAME=place
+step early signoff run signoff/xdp_encoder.toml \
+  --early build/xdp_encoder/place/xdp_encoder.def --out build/signoff/ci_early
+
+# ---------------------------------------------------------------- function result
+start=$SECONDS
+if wait "$function_job"; then
+  passed=$((passed + 1))
+  echo "PASS  function  (lock, design, bench, mutants)"
+else
+  failed=$((failed + 1))
+  failures+=(function)
+  echo "FAIL  function, last lines of $log_dir/function.log:"
+  tail -40 "$log_dir/function.log" | sed 's/^/      /'
+fi
+
+echo
+[ "$failed" -eq 0 ] || echo "failed: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
