@@ -110,15 +110,21 @@ picture: $(PNR_DIR)/groute/$(DESIGN).odb
 # ---------------------------------------------------------------- sign-off
 # The whole sign-off run goes in the background with its own log, while the
 # project's checks run beside it. Each check is run even when one fails.
-SIGNOFF_LOG := $(PNR_DIR)/signoff.log
+# The checks judge the layout that finish left and never rebuild a stage,
+# since a changed input would otherwise start the flow under the running
+# sign-off.
+SIGNOFF_LOG    := $(PNR_DIR)/signoff.log
 PROJECT_CHECKS := check-layout-cells scan-shift xcheck check-floorplan check-final clock-report
+CHECK_AS_BUILT := $(addprefix -o ,$(SYNTH_NETLIST) $(CELL_APPROVED) \
+                    $(foreach stage,floorplan pdn place cts groute route eco,$(PNR_DIR)/$(stage)/$(DESIGN).odb) \
+                    $(FINAL_DIR)/$(DESIGN).gds)
 
 .PHONY: signoff project-checks
 signoff: finish
 	signoff run signoff/$(DESIGN).toml > $(SIGNOFF_LOG) 2>&1 & signoff_pid=$$!; \
 	failed=""; \
 	for check in $(PROJECT_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v \
+	    $(MAKE) --no-print-directory $(CHECK_AS_BUILT) $$check SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v \
 	        > $(PNR_DIR)/$$check.log 2>&1 || failed="$$failed $$check"; \
 	done; \
 	wait $$signoff_pid; signoff_status=$$?; \

@@ -44,7 +44,8 @@
       "+test=errors",
       "+test=mask_roundtrip",
       "+test=reset_core",
-      "+test=reset_fw"
+      "+test=reset_fw",
+      "+test=queues"
     ]
   },
   "spec": "doc/spec.rst",

@@ -98,11 +98,12 @@ set_output_delay {*}$firmware -min    0.0 [get_ports -filter "direction == outpu
 set_input_delay  {*}$core     0.0 [get_ports rst_n]
 set_input_delay  {*}$firmware 0.0 [get_ports fw_rst_n]
 
-# scan chains, which shift only in scan mode but stay timed here
-set_input_delay  {*}$core 0.0 [get_ports scan_in*]
-set_output_delay {*}$core 0.0 [get_ports scan_out*]
 if {[info exists ::scan_en_free] && $::scan_en_free} {
     set_input_delay {*}$core 0.0 [get_ports scan_en]
+
+    # Left free in the layout only, so that shift paths get hold repair. Its
+    # setup into the firmware domain means nothing in functional mode.
+    set_false_path -setup -from [get_ports scan_en] -to [get_clocks fw_clk]
 }
 
 # ---------------------------------------------------------------------------
@@ -172,6 +173,28 @@ set_false_path -hold -from [get_ports {rst_n fw_rst_n}] -to $reset_inputs
 # it, with a consensus term that keeps an arc from the pin open, so the timer
 # still finds paths from the pin through the bypass. They are false here.
 set_false_path -from [get_ports {rst_n fw_rst_n}] -to $other_ends
+
+# ---------------------------------------------------------------------------
+# Scan ports
+# ---------------------------------------------------------------------------
+
+# The specification budgets the scan ports in scan mode only. In functional
+# mode the chip's test controller holds the scan inputs at 0.
+set_case_analysis 0 [get_ports scan_in*]
+
+# The scan outputs are gated by scan_en in the layout, so they stay at 0
+# here and need no output delay. Scan shift through them is timed in the
+# scan mode.
+
+# The lockup latch at the end of the clk part of a chain feeds the scan-in
+# pin of a firmware-domain flop. With scan_en low no data moves along it, but
+# the scan-in setup check stays in the library, so the path is bounded like
+# the other crossings once the chains exist.
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockup_outputs] > 0} {
+    set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk] -through $lockup_outputs -to [get_clocks fw_clk]
+    set_false_path -hold -from [get_clocks clk] -through $lockup_outputs -to [get_clocks fw_clk]
+}
 
 # ---------------------------------------------------------------------------
 # Register port crossing

@@ -473,3 +473,46 @@ ports of a domain see its reset two edges after the reset input is sampled
 low, and the logic behind them one edge later. Release is in the same order.
 A reset pulse must be at least four cycles of its clock. In scan mode the
 synchronizers are bypassed.
+
+8 Further rules
+===============
+
+The rules below complete sections 4 to 7 where two readings were possible.
+
+* CLOSE and EVICT take effect at the edge that ends the cycle in which the
+  register write is executed. A unit whose first beat is accepted at that
+  edge or later is refused.
+* A unit for a REFILLING slot holds the update FIFO, so the units of every
+  slot behind it wait as well.
+* A refused unit sets only its refusal bit. ``unit_length`` and the damaged
+  flag are set only for accepted units.
+* A unit whose table word fails its parity check still counts as received.
+  CLOSE is accepted, and the parity leaves that column out.
+* A refused CLOSE sets ``close_refused``, the slot's ``slot_error`` event and
+  ``cmd_refused``.
+* REFILL is refused for an n or m out of range, as OPEN is. It clears the
+  written bits when it is accepted, keeps the mask and the damaged flag, and
+  sets all four written bits when it ends. A second REFILL from FAILED keeps
+  the mask that stands in the slot.
+* A FAILED slot counts as using its profile for the refusal of table and
+  PROFILE writes. A failed EVICT leaves the written bits as they were.
+* Among slots whose command waits for an engine, the lowest slot that is
+  quiet is served first, so a slot that is still waiting for its updates
+  does not hold back a higher one.
+* The engines take profile, n, m and the spill address when the command is
+  executed.
+* For m of 3 or 4, an x outside 1 to m - 2 follows the solve of the
+  specification literally, so p0 is never added in the chain.
+* On AXI4, the write data of a burst follows its address handshake.
+  ``axi_awvalid`` and ``axi_arvalid`` are low for at least one cycle after
+  each handshake. ``axi_bready`` and ``axi_rready`` stay high for the whole
+  job. After a read response other than OKAY no new burst is issued, the
+  bursts already issued are completed, their data is still written to the
+  banks, and the slot goes to FAILED.
+* ``reg_rdata`` holds the data of the last read until the next access.
+* A request that is up when the core domain is reset is executed once after
+  the reset ends. A request acknowledged just before a core reset is not
+  executed again.
+* After a firmware reset the firmware side waits four ``fw_clk`` cycles and
+  then until the core side has dropped its acknowledge before it takes a new
+  request.

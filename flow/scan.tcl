@@ -271,14 +271,24 @@ proc output_net {inst pin} {
   return $net
 }
 
-# The chain end takes over the port's driver. A buffer keeps its place and
-# changes input, anything else (a tie cell) is cut off the port.
+# The chain end takes over the port's driver through an AND gate with
+# scan_en, so that the scan output stays at 0 in functional mode and carries
+# no path there. A buffer on the port keeps its place and changes input,
+# anything else (a tie cell) is cut off the port.
 proc drive_port {port net} {
   set block [ord::get_db_block]
   set port_net [[$block findBTerm $port] getNet]
+  set enable_net [[$block findBTerm scan_en] getNet]
+  set name [string map {[ _ ] {}} $port]
+  set gate_net [odb::dbNet_create $block "${name}_gated"]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_gate] "${name}_gate"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $enable_net
+  [$gate findITerm Y] connect $gate_net
+
   set driver [net_driver $port_net]
   if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    connect_pin [$driver getInst] A $net
+    connect_pin [$driver getInst] A $gate_net
     return
   }
   if {$driver ne ""} {
@@ -286,7 +296,7 @@ proc drive_port {port net} {
   }
   set master [[ord::get_db] findMaster $::port_buffer]
   set buffer [odb::dbInst_create $block $master "scan_out_buffer_[$port_net getId]"]
-  [$buffer findITerm A] connect $net
+  [$buffer findITerm A] connect $gate_net
   [$buffer findITerm Y] connect $port_net
 }
 
@@ -363,7 +373,7 @@ proc stitch_scan_chains {} {
       set latch [odb::dbInst_create $block [[ord::get_db] findMaster $::lockup_master] scan_lockup_$chain]
       [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
       [$latch findITerm D] connect $previous
-      set previous [odb::dbNet_create $block scan_lockup_$chain]
+      set previous [odb::dbNet_create $block scan_lockup_out_$chain]
       [$latch findITerm Q] connect $previous
       lassign [center [lindex $tail 0]] x y
       $latch setLocation $x $y

@@ -122,6 +122,7 @@ set chain_count    16
 set chain_balance  0.10
 set lockup_master  DLLx1_ASAP7_75t_R
 set port_buffer    BUFx2_ASAP7_75t_R
+set scan_out_gate  AND2x2_ASAP7_75t_R
 set reset_ports    {rst_n fw_rst_n}
 set reset_sync_stages 3
 set scan_twins {
@@ -230,19 +231,54 @@ proc read_constraints {{clock_tree_built 0}} {
   source $::platform_dir/setRC.tcl
 }
 
+# Ports that the functional constraints hold constant (scan inputs by case
+# analysis, scan outputs behind their scan_en gates) need no port delay, and
+# a warning that lists only such ports is not a gap.
+set held_ports {scan_in* scan_out*}
+
 proc check_constraints {report} {
   check_setup -verbose > $report
   set gaps 0
+  set names {}
+  set warned 0
   set file [open $report]
-  while {[gets $file line] >= 0} {
-    if {[string match -nocase "*warning*" $line]} {
-      incr gaps
+  while {1} {
+    set more [expr {[gets $file line] >= 0}]
+    if {!$more || [string match -nocase "*warning*" $line]} {
+      if {$warned && ![all_held $names]} {
+        incr gaps
+      }
+      set warned [expr {$more}]
+      set names {}
+    } elseif {$warned} {
+      lappend names [string trim $line]
+    }
+    if {!$more} {
+      break
     }
   }
   close $file
   if {$gaps > 0} {
     error "constraints: $gaps gaps reported by check_setup, see $report"
   }
+}
+
+proc all_held {names} {
+  if {[llength $names] == 0} {
+    return 0
+  }
+  foreach name $names {
+    set held 0
+    foreach pattern $::held_ports {
+      if {[string match $pattern $name]} {
+        set held 1
+      }
+    }
+    if {!$held} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # Pin regions are kept in the database, so that each placement of the pins

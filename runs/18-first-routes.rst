@@ -55,23 +55,32 @@ The figures after detailed routing are compared below. Setup leaves out
 the 92 scan crossings into the firmware domain of the record of runs 15
 to 17.
 
-=========================  ============  ============
-Figure                     Run 20        Run 21
-=========================  ============  ============
-Overflow before routing    110           66
-Router violations          4             0
-Setup, slow, others        met           met
-Scan crossings, slow       -106.5 ps     -105.4 ps
-Hold, fast                 -42.5 ps      -23.9 ps
-Hold TNS                   -21.08 ns     -9.60 ns
-Design area                43,152 um2    42,981 um2
-=========================  ============  ============
+=========================  ============  ============  ============  ============
+Figure                     Run 20        Run 21        Run 22        Run 22 ECO
+=========================  ============  ============  ============  ============
+Overflow before routing    110           66            2             --
+Router violations          4             0             0             0
+Setup, slow, others        met           met           met           +9.1 ps
+Scan crossings, slow       -106.5 ps     -105.4 ps     -144.8 ps     -322.4 ps
+Hold, fast                 -42.5 ps      -23.9 ps      -50.2 ps      +5.8 ps
+Hold TNS                   -21.08 ns     -9.60 ns      -14.65 ns     0
+Design area                43,152 um2    42,981 um2    43,373 um2    43,373 um2
+=========================  ============  ============  ============  ============
 
-The ECO of run 21, which repaired hold alone, found no hold miss on its own
-extraction, and its final extraction read hold at +7.4 ps (fast) against
--23.9 ps read by the route stage on the same wires. The two extractions
-differ in when the constraints were read, and the sign-off extraction is
-the measure.
+Run 22 took the netlist ``cdddc64e4a7e`` of the RTL of that time. Its
+memory taps came within 7 ps of their neighbours at both corners, against
+up to 30 ps in run 21. The lines of bank 4 in the two runs are::
+
+   u_parity_store.g_bank\[4\].u_bank.u_macro    clk         84     376.9    27.1  depth 7 BUFx12f_ASAP7_75t_L
+   u_parity_store.g_bank\[4\].u_bank.u_macro    clk        472     432.8     1.0  depth 7 BUFx4f_ASAP7_75t_L
+
+The ECO stages of runs 21 and 22, which repair hold alone, found no hold
+miss on their own extraction (``[INFO RSZ-0033] No hold violations
+found.``), added no cell, and read hold at +7.4 and +5.8 ps at the fast
+corner after routing again, against -23.9 and -50.2 ps read by the route
+stage on the same wires. The two readings differ only in the session that
+made them, and the cause was not found. The sign-off extraction is the
+measure.
 
 The overflow before routing moved from 9 to 110 between runs whose
 placement differed only by the memories' shifts of tens of nanometres.

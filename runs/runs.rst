@@ -68,6 +68,10 @@ Run   Change                  Netlist       Stage   WNS (ps)   TNS (ns)   Hold  
 20    memory gap, fill        6e6e30a8c42e  route   met        0          -42.5   110       4     43,152
 21    ungated macro taps      6e6e30a8c42e  route   met        0          -23.9   66        0     42,981
 21                                          eco     met        0          +7.4    --        0     --
+22    tap feeds, hold ECO     cdddc64e4a7e  place   +23.9      0          +8.4    --        --    42,221
+22                                          groute  -15.1      -0.015     +10.0   5         --    43,373
+22                                          route   met        0          -50.2   2         0     43,373
+22                                          eco     +9.1       0          +5.8    --        0     43,373
 ====  ======================  ============  ======  =========  =========  ======  ========  ====  ======
 
 Run 18 stopped at pin access and run 19 at fill (record of runs 18 to

@@ -153,14 +153,15 @@ package xdp_model_pkg;
       return units;
     endfunction
 
-    // An accepted unit, encoded as section 2.4 of the specification states
-    function void add_unit(int column, int unsigned data_tag);
+    // An accepted unit, encoded as section 2.4 of the specification states.
+    // A unit that ends early updates only the blocks it completed.
+    function void add_unit(int column, int unsigned data_tag, int blocks = BLOCKS);
       block_t data;
       int     unit;
       column_in[column]  = 1'b1;
       column_tag[column] = data_tag;
       written |= touched_units(column);
-      for (int k = 0; k < BLOCKS; k++) begin
+      for (int k = 0; k < blocks; k++) begin
         data = data_block(data_tag, column, k);
         for (int e = 0; e < 4; e++) begin
           unit = entry_unit(code[column], e);

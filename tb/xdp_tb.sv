@@ -331,6 +331,7 @@ module xdp_tb;
   stripe     pr_expect [4];
   int        pr_index  [4];
   int        pr_active        = -1;
+  int        readout_order [$];
   bit        pr_held          = 1'b0;
   logic [133:0] pr_held_fields;
 
@@ -395,6 +396,12 @@ module xdp_tb;
   int     fw_edges_in_core_reset = 0;
   realtime core_release_time = 0;
 
+  // With scan_mode high the synchronizers are bypassed, so the port
+  // registers are reset on the first edge and read low from the second.
+  function automatic bit core_ports_in_reset();
+    return core_reset_edges >= (scan_mode ? 2 : 4);
+  endfunction
+
   // ==========================================================================
   // Core clock edge
   // ==========================================================================
@@ -415,15 +422,15 @@ module xdp_tb;
   task automatic check_low(logic value, string name);
     if (value !== 1'b0 && !core_port_fault) begin
       core_port_fault = 1'b1;
-      fail($sformatf("%s is %b on edge %0d of core reset; the interface document, section 7, has ports in reset from the third edge on",
-                     name, value, core_reset_edges));
+      fail($sformatf("%s is %b on edge %0d of core reset (scan_mode %b); the interface document, section 7, has ports in reset from the third edge on, or the first in scan mode",
+                     name, value, core_reset_edges, scan_mode));
     end
   endtask
 
   task automatic core_reset_edge();
     if (rst_n === 1'b0) begin
       core_reset_edges++;
-      if (core_reset_edges >= 4) begin
+      if (core_ports_in_reset()) begin
         check_low(wr_ready,    "wr_ready");
         check_low(pt_valid,    "pt_valid");
         check_low(pr_valid,    "pr_valid");
@@ -533,7 +540,7 @@ module xdp_tb;
     if (measure_blocks && (!wr_valid || taken) && host_queue.size() > 0 && !gate_open[host_queue[0].gate])
       gate_wait_cycles++;
     if (taken) begin
-      if (core_reset_edges >= 4)
+      if (core_ports_in_reset())
         fail("write beat accepted while wr_ready should be in reset");
       beat = host_queue.pop_front();
       beat_record.data     = beat.data;
@@ -630,6 +637,7 @@ module xdp_tb;
                        st.name, slot, failures, first));
       parity_blocks     += BLOCKS * st.m;
       codewords_checked += BLOCKS;
+      readout_order.push_back(slot);
       pr_expect[slot] = null;
       pr_index[slot]  = 0;
       pr_active       = -1;
@@ -663,7 +671,7 @@ module xdp_tb;
       axi_awready <= 1'b1;
       axi_wready  <= 1'b1;
       axi_arready <= 1'b1;
-      if (core_reset_edges >= 4 && (axi_awvalid === 1'b1 || axi_wvalid === 1'b1 || axi_arvalid === 1'b1))
+      if (core_ports_in_reset() && (axi_awvalid === 1'b1 || axi_wvalid === 1'b1 || axi_arvalid === 1'b1))
         fail("AXI4 transfer offered while the port should be in reset");
       return;
     end
@@ -1093,6 +1101,13 @@ module xdp_tb;
       fail($sformatf("eviction of %s: %0d blocks differ from the model accumulators (interface section 4), first %s",
                      st.name, mismatches, first));
   endtask
+
+  // A refill from memory that the block never wrote
+  function automatic void load_from_memory(stripe st, bit [39:0] address);
+    for (int u = 0; u < st.m; u++)
+      for (int k = 0; k < BLOCKS; k++)
+        st.acc[u][k] = dram_read(address + 40'(4096 * u + 32 * k));
+  endfunction
 
   // Returns the mask that the slot holds after the eviction
   task automatic finish_evict(int slot, stripe st, bit [39:0] address, output bit [27:0] mask,
@@ -1700,6 +1715,21 @@ module xdp_tb;
     settle();
     close_stripe(3);
     finish_close(3);
+
+    // n = 1: column 0 alone completes the mask
+    u = new_stripe("U3", 704, 0, 1, 2);
+    open_stripe(1, u);
+    command(OP_CLOSE, 1);
+    expect_refused(EV_CMD_REFUSED, "CLOSE of a stripe of one column before the column");
+    expect_reg(slot_reg(1, SLOT_ERROR), ERR_CLOSE_REFUSED, "close_refused with n = 1");
+    expect_state(1, STATE_OPEN, "slot 1 after a refused CLOSE");
+    wait_events(ev_slot_error(1), "slot error event of a refused CLOSE", 2000);
+    reg_write(slot_reg(1, SLOT_ERROR), 32'h7f);
+    last = send_column(u, 0);
+    wait_units(last, "U3");
+    settle();
+    close_stripe(1);
+    finish_close(1);
     wind_down();
   endtask
 
@@ -1909,6 +1939,43 @@ module xdp_tb;
     close_stripe(1);
     finish_close(1);
     wind_down();
+
+    // Scan capture: scan_mode high, scan_en low. rst_n reaches the ports
+    // without the synchronizers, and the block otherwise runs as in func.
+    // The reset lands while pt_ready holds a beat, so that pt_valid has to
+    // fall on the first edge.
+    scan_mode = 1'b1;
+    core_reset(6);
+    reset_config();
+    r = new_stripe("R1", 904, 0, 3, 4);
+    open_stripe(2, r);
+    last = push_unit(2, 0, r.unit_tag(0));
+    wait (units_started >= last && host_beat_index >= 64);
+    pt_stall_cycles = 40;
+    repeat (12) @(posedge clk);
+    if (pt_valid !== 1'b1)
+      fail("no pass-through beat held by pt_ready low before the scan-mode reset");
+    core_reset(6);
+    slot_stripe[2] = null;
+    wait_units(last, "rest of the unit after the scan-mode reset");
+    settle();
+    expect_reg(slot_reg(2, SLOT_ERROR), ERR_NOT_OPEN, "rest of a unit after the scan-mode reset is refused");
+    reg_write(ADDR_EVENT, ev_slot_error(2));
+    reg_write(slot_reg(2, SLOT_ERROR), 32'h7f);
+    refused_seen++;
+
+    reset_config();
+    r = new_stripe("R2", 905, 0, 3, 4);
+    open_stripe(2, r);
+    for (int d = 2; d >= 0; d--)
+      last = send_column(r, d);
+    wait_units(last, "stripe R2 with scan_mode high");
+    settle();
+    check_mask_and_written(2, "R2 with scan_mode high");
+    close_stripe(2);
+    finish_close(2);
+    wind_down();
+    scan_mode = 1'b0;
   endtask
 
   // ---------------------------------------------------------------- reset_fw
@@ -2000,6 +2067,76 @@ module xdp_tb;
     wind_down();
   endtask
 
+  // ---------------------------------------------------------------- queues
+  task automatic run_queues();
+    stripe       wide;
+    stripe       single [4];
+    stripe       held;
+    int unsigned last;
+    bit [27:0]   mask;
+    bit [39:0]   address = 40'h03_0000_0000;
+    int          expected_order [3] = '{0, 1, 3};
+
+    write_profile(0, 141, 1);
+    write_table(0, TABLE_MIXED, 28);
+    pr_ready_percent = 50;
+
+    // every data column, the last one of weight 4
+    wide = new_stripe("N28", 1100, 0, 28, 3);
+    open_stripe(0, wide);
+    for (int d = 27; d >= 0; d--)
+      last = send_column(wide, d);
+    for (int s = 1; s < 4; s += 2) begin
+      single[s] = new_stripe($sformatf("N1_%0d", s), 1101 + s, 0, 1, 1);
+      open_stripe(s, single[s]);
+      last = send_column(single[s], 0);
+    end
+    wait_units(last, "stripe N28 and the single-column stripes");
+    settle();
+    check_mask_and_written(0, "N28");
+
+    // Slots 3 and 1 wait for the close engine and are served lowest first
+    close_stripe(0);
+    expect_reg(ADDR_STATUS, 32'h1, "STATUS while a stripe is closed", 32'h3);
+    close_stripe(3);
+    close_stripe(1);
+    finish_close(0);
+    finish_close(1);
+    finish_close(3);
+    if (readout_order.size() != 3 || readout_order[0] != expected_order[0] ||
+        readout_order[1] != expected_order[1] || readout_order[2] != expected_order[2])
+      fail($sformatf("readouts in slot order %p, expected %p (interface section 4)", readout_order, expected_order));
+    pr_ready_percent = 100;
+
+    // Short units held behind a refill fill the update FIFO: a five-beat
+    // unit gives two blocks and an end marker, and a one-beat unit one more
+    // marker. Fills of four and of three entries alternate so that a full
+    // FIFO is reached at each of its four write positions.
+    axi_ready_percent = 30;
+    for (int i = 0; i < 7; i++) begin
+      held = new_stripe($sformatf("H%0d", i), 1110 + i, 0, 4, 1);
+      load_from_memory(held, address);
+      refill_stripe(2, held, address, '0);
+      last = push_unit(2, 0, held.unit_tag(0), 5, 4);
+      held.add_unit(0, held.unit_tag(0), 2);
+      if (i % 2 == 0) begin
+        last = push_unit(2, 1, held.unit_tag(1), 1, 0);
+        held.add_unit(1, held.unit_tag(1), 0);
+      end
+      if (i == 0)
+        expect_reg(ADDR_STATUS, 32'h2, "STATUS while a stripe is refilled", 32'h3);
+      finish_refill(2);
+      wait_units(last, "short units after the refill");
+      settle();
+      expect_reg(slot_reg(2, SLOT_ERROR), ERR_UNIT_LENGTH, "short units held behind a refill");
+      wait_events(ev_slot_error(2), "slot error event of a short unit", 2000);
+      reg_write(slot_reg(2, SLOT_ERROR), 32'h7f);
+      evict_stripe(2, address);
+      finish_evict(2, held, address, mask);
+    end
+    wind_down();
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -2025,7 +2162,7 @@ module xdp_tb;
 
     start_up();
     started_up = 1'b1;
-    if (!(test_name inside {"workload", "mixed", "evict_bg", "two_stripes", "backpressure", "spill_errors", "errors", "mask_roundtrip", "reset_core", "reset_fw"}))
+    if (!(test_name inside {"workload", "mixed", "evict_bg", "two_stripes", "backpressure", "spill_errors", "errors", "mask_roundtrip", "reset_core", "reset_fw", "queues"}))
       fail($sformatf("unknown test %s", test_name));
   end
 
@@ -2107,6 +2244,14 @@ module xdp_tb;
     wait (started_up);
     if (test_name == "reset_fw") begin
       run_reset_fw();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started_up);
+    if (test_name == "queues") begin
+      run_queues();
       finish_bench();
     end
   end

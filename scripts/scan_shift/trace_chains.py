@@ -47,8 +47,11 @@ def read_models(paths):
                 elif direction and re.fullmatch(r"[A-Za-z_]\w*", token) and token not in DECLARATION_WORDS:
                     (cell.outputs if direction == "output" else cell.inputs).add(token)
             primitives = re.findall(r"^\s*(buf|not)\s*\((\w+),\s*(\w+)\)", body, re.M)
+            gates = re.findall(r"^\s*and\s*\((\w+),\s*(\w+),\s*(\w+)\)", body, re.M)
             if len(cell.outputs) == 1 and len(cell.inputs) == 1 and len(primitives) == 1:
                 cell.function = "buffer" if primitives[0][0] == "buf" else "inverter"
+            elif len(cell.outputs) == 1 and len(cell.inputs) == 2 and len(gates) == 1 and not primitives:
+                cell.function = "and2"
             elif {"SI", "SE", "CLK"} <= cell.inputs and "altos_dff" in body:
                 cell.function = "scan_flop"
             elif "altos_dff" in body:
@@ -241,12 +244,25 @@ def trace_chain(netlist, index, owner):
             chain["elements"].append(instance)
             chain["latches"].append(instance)
             net = instance.pins.get("D")
+        elif function == "and2" and chain["elements"] == [] and scan_enable_input(netlist, instance):
+            # output gate that holds the port at 0 while scan_en is low
+            net = instance.pins.get(scan_enable_input(netlist, instance))
         else:
             chain["fault"] = f"driven by {describe(instance, pin)}, which is no scan element"
             return chain
         if net is None:
             chain["fault"] = f"open input at {instance.name}"
             return chain
+
+
+def scan_enable_input(netlist, instance):
+    """The other input of a two-input AND gate whose one input is scan_en."""
+    inputs = [name for name in sorted(netlist.cell(instance).inputs) if name in instance.pins]
+    for enable, other in ((inputs[0], inputs[-1]), (inputs[-1], inputs[0])):
+        source, port, inversions = netlist.source(instance.pins[enable])
+        if source is None and port == "scan_en" and inversions % 2 == 0 and enable != other:
+            return other
+    return None
 
 
 def check_enable(netlist, instance, pin, problems):
