@@ -104,6 +104,15 @@ if {[info exists ::scan_en_free] && $::scan_en_free} {
     # Left free in the layout only, so that shift paths get hold repair. Its
     # setup into the firmware domain means nothing in functional mode.
     set_false_path -setup -from [get_ports scan_en] -to [get_clocks fw_clk]
+
+    # With scan_en free the scan-in pins are timed too, and the lockup latch
+    # at the end of the clk part of a chain feeds a firmware-domain flop.
+    # Shift between the domains is timed in the scan mode, where both clocks
+    # come from the tester.
+    set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+    if {[llength $lockup_outputs] > 0} {
+        set_false_path -from [get_clocks clk] -through $lockup_outputs -to [get_clocks fw_clk]
+    }
 }
 
 # ---------------------------------------------------------------------------
@@ -186,15 +195,6 @@ set_case_analysis 0 [get_ports scan_in*]
 # here and need no output delay. Scan shift through them is timed in the
 # scan mode.
 
-# The lockup latch at the end of the clk part of a chain feeds the scan-in
-# pin of a firmware-domain flop. With scan_en low no data moves along it, but
-# the scan-in setup check stays in the library, so the path is bounded like
-# the other crossings once the chains exist.
-set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
-if {[llength $lockup_outputs] > 0} {
-    set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk] -through $lockup_outputs -to [get_clocks fw_clk]
-    set_false_path -hold -from [get_clocks clk] -through $lockup_outputs -to [get_clocks fw_clk]
-}
 
 # ---------------------------------------------------------------------------
 # Register port crossing

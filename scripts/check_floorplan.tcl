@@ -432,9 +432,8 @@ if {$stage eq "floorplan"} {
 }
 
 # Each chain is traced from its scan_in port through SI and QN, lockup
-# latches and buffers, to a scan_out port.
-# Each chain is traced from its scan_in port through SI and QN, lockup
-# latches and the buffers that repair put on the way, to a scan_out port.
+# latches, the buffers that repair put on the way and the scan_en gate in
+# front of the port, to a scan_out port.
 proc next_element {net} {
   set nets [list $net]
   set seen {}
@@ -455,6 +454,10 @@ proc next_element {net} {
       }
       if {$pin eq "D" && [string match DLL* [[$inst getMaster] getName]]} {
         return [list latch $inst [[$inst findITerm Q] getNet]]
+      }
+      if {[string match "scan_out_*_gate" [$inst getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+        continue
       }
       if {[is_single_input $inst] && ![is_flop $inst]} {
         foreach out [$inst getITerms] {

@@ -28,8 +28,9 @@ step() {
 }
 
 # ---------------------------------------------------------------- function
-# The bench, its mutants and the lock run beside the layout, on their own cores.
-signoff run signoff/xdp_encoder.toml --only lock,design,bench,mutants \
+# The bench, its coverage and mutants and the lock run beside the layout, on
+# their own cores.
+signoff run signoff/xdp_encoder.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci_function -j 4 > "$log_dir/function.log" 2>&1 &
 function_job=$!
 
@@ -53,7 +54,7 @@ step early signoff run signoff/xdp_encoder.toml \
 start=$SECONDS
 if wait "$function_job"; then
   passed=$((passed + 1))
-  echo "PASS  function  (lock, design, bench, mutants)"
+  echo "PASS  function  (lock, design, bench, coverage, mutants)"
 else
   failed=$((failed + 1))
   failures+=(function)
