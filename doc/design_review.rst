@@ -47,7 +47,8 @@ the top-level testbench (``+test=NAME``).
        because ``wr_ready`` is registered and stops ingress a cycle late.
      - Displacement only into an unreserved entry. The buffer has its own
        read, XOR and write-back path.
-     - ``evict_bg``
+     - ``evict_bg`` under contention, and the pending-buffer assertions.
+       No run displaces an update (see section 2)
    * - R4
      - high
      - Accumulators are never cleared, so a second stripe in a slot starts
@@ -131,14 +132,16 @@ the top-level testbench (``+test=NAME``).
        accumulator into the new one.
      - The written bit is sampled at dispatch and travels with the update
        through the lane and the pending buffer.
-     - ``evict_bg`` with reused slots
+     - ``two_stripes`` for the lane path. The pending path is not reached by
+       any run (see section 2)
    * - F3
      - high
      - Two banks grant a displacement in the same cycle into one free pending
        entry, and one update is lost.
      - One reservation count shared by all bank arbiters. No cycle grants
        more displacements than there are unreserved entries.
-     - ``evict_bg``
+     - Assertion in ``xdp_pending`` that reservations never exceed free
+       entries. Not reached by any run (see section 2)
    * - F4
      - high
      - Combinational gating of the handshake outputs by an asynchronous reset
@@ -155,3 +158,21 @@ the top-level testbench (``+test=NAME``).
      - A unit ends at ``wr_last``. A unit of any other length damages its
        slot, whose CLOSE is refused until it is opened again.
      - ``reset_core``
+
+2 Open points
+=============
+
+The pending buffer and the displacement of a lane read are not reached by
+any run of the testbench. A background request escalates after 16 cycles
+of waiting, but as built at most two background engines run at once (the
+close engine or the readout engine, and the spill engine), each presents a
+request at most every other cycle, and the lanes hold at most two of every
+four cycles of a bank. A probe outside the project measured a longest wait
+of two cycles and no displacement over all eleven runs. The path is kept as
+the specification's guard against a starved background engine, and its
+correctness rests on the RTL assertions in ``xdp_pending`` and
+``xdp_parity_store``. Three surviving mutants of the sign-off mutant check
+lie in it.
+
+The netlist runs from random and all-ones starts (R4) are part of the
+sign-off gate-level check, whose state is given in the sign-off record.

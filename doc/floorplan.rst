@@ -330,7 +330,10 @@ leaf buffer of most registers near the pin, or from the net one level
 above, and its size is chosen from the tree's buffers. The feed and size
 that bring the memory nearest the mean arrival of those registers at both
 corners are kept. The registers near a pin are those within 30 um, the
-radius doubling until at least 16 are found.
+radius doubling until at least 16 are found. Where every register near a
+pin sits behind a clock gate, the three nearest ungated buffers of the
+memory's own clock stand in for the leaf. Buffers of the ``fw_clk`` tree
+can lie nearer to bank 4 and must never feed it.
 
 7.2 Targets
 -----------
@@ -431,8 +434,12 @@ place                placement, scan chains, setup repair
 cts                  clock trees, memory taps, setup and hold repair
 groute               global route and repair on its wires
 route                detailed route, antenna check, fill, routed netlist
-eco                  hold repair on extracted wires, routed again
+eco                  hold repair on extracted wires, routed again; with
+                     ``ECO_PARASITICS`` on sign-off's parasitics of the
+                     route stage
 finish               DEF, netlist and GDS in ``build/xdp_encoder/final``
+picture              pictures of the placed, globally routed and final
+                     layout, and ``doc/layout.png``
 check-floorplan      floorplan and placed design held to the targets
 check-final          routed design held to the same targets and the SLVT
                      share (35% of instances at most)

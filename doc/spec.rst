@@ -194,6 +194,12 @@ never stops for it. The buffer retries each entry through its own read
 register, XOR and write-back when its bank has a free read cycle and a
 free write-back cycle.
 
+With the engines as built, a background request waits only a few cycles:
+at most two engines run at once (the close or readout engine, and the spill
+engine), each requests at most every other cycle, and the lanes hold at most
+two of every four cycles of a bank. Displacement is therefore a guard that
+normal traffic does not reach.
+
 Dispatch compares every new update with the pending entries and holds the
 FIFO on a match of bank and row. Each slot counts its updates that are
 dispatched and not yet written back.

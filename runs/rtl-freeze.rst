@@ -8,9 +8,11 @@ RTL freeze
 ==========
 
 The RTL is frozen at commit ``ff2ceeb``, the last commit that changes
-``rtl/``. At that commit the sign-off bench passes its ten runs with
-``bench_cycles_per_block`` at 2.0, the mutant check passes its bars, and the
-coverage check passes (90% of lines and of branches, all runs together).
+``rtl/``. With the testbench of commit ``f424de1`` the sign-off bench passes its
+eleven runs with ``bench_cycles_per_block`` at 2.0, the coverage check
+reads 95.8% of lines and 94.0% of branches, and the mutant check catches
+96.7% of the mutants over all modules and 70.0% of those in control logic
+(bars 90%, 90%, 85% and 70%; continuous-integration run of that commit).
 The layout of that RTL meets timing at placement (WNS +23.9 ps at the slow
 corner with estimated wires, continuous-integration placement of the same
 netlist).

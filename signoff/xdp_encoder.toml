@@ -34,7 +34,7 @@ model = ["tb/models/fakeram7_64x256.sv"]
 
 # ---------------------------------------------------------------- scan
 [[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
+hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and their ports are stitched in the layout; the RTL ties scan_out low"

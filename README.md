@@ -19,11 +19,12 @@ readout buffers and the pass-through output stage on the east edge.
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, constraints, synthesis
-and the layout flow through global routing are in place; clock tree,
-detailed routing, GDS and the whole sign-off run are being brought up.
-Targets against measured results are listed below. Figures come from the
-runs named in the table, at commit `COMMIT`.
+The design is **not signed off**. The RTL is frozen at commit `ff2ceeb`
+(runs/rtl-freeze.rst). RTL, testbench, constraints, synthesis and the
+layout flow from synthesis to GDS are in place, and every landing check
+passes. The whole sign-off run does not pass yet, and its open items stand
+in signoff/pending. Targets against measured results are listed below, each
+with the run that measured it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
