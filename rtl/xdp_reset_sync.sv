@@ -25,7 +25,33 @@ module xdp_reset_sync (
   end
 
   // scan bypass
-  assign port_reset = scan_mode ? !rst_n : !stage2_n;
-  assign reset      = scan_mode ? !rst_n : !stage3_n;
+  logic scan_mode_n;
+  logic pin_reset;
+  logic stage2_reset;
+  logic stage3_reset;
+
+  assign scan_mode_n  = !scan_mode;
+  assign pin_reset    = !rst_n;
+  assign stage2_reset = !stage2_n;
+  assign stage3_reset = !stage3_n;
+
+  // Each bypass is a kit AND-OR cell. Synthesis builds a plain mux with a
+  // consensus term that keeps the reset pin in the functional path even
+  // with scan_mode at 0, where only the synchronizer may lead from the pin.
+  AO22x1_ASAP7_75t_R u_port_bypass (
+    .A1 (scan_mode),
+    .A2 (pin_reset),
+    .B1 (scan_mode_n),
+    .B2 (stage2_reset),
+    .Y  (port_reset)
+  );
+
+  AO22x1_ASAP7_75t_R u_logic_bypass (
+    .A1 (scan_mode),
+    .A2 (pin_reset),
+    .B1 (scan_mode_n),
+    .B2 (stage3_reset),
+    .Y  (reset)
+  );
 
 endmodule
