@@ -22,6 +22,7 @@ CELL_MODELS  := $(sort $(filter-out %_SEQ_RVT_TT_220101.v,$(wildcard $(KIT_VERIL
 SEQ_MODEL    := $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 EMPTY_MODEL  := $(KIT_VERILOG)/stdcell/empty.v
 UDP_MODEL    := $(KIT_VERILOG)/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+AO_MODEL     := $(KIT_VERILOG)/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
 MACRO_MODELS := $(KIT_VERILOG)/fakeram7_256x256.v $(KIT_VERILOG)/fakeram_32x46.v tb/models/fakeram7_64x256.sv
 
 # Specify blocks are left out, since every delay in the kit's models is zero
@@ -99,7 +100,7 @@ XCHECK_SELFTEST ?= $(BLOCK_DIR)/xcheck_selftest
 xcheck-run:
 	rm -rf $(XCHECK_DIR) && mkdir -p $(XCHECK_DIR)
 	printf '%s\n' $(XCHECK_RTL) > $(XCHECK_DIR)/files.f
-	printf -- '-v %s\n' $(UDP_MODEL) $(SEQ_MODEL) $(MACRO_MODELS) >> $(XCHECK_DIR)/files.f
+	printf -- '-v %s\n' $(UDP_MODEL) $(AO_MODEL) $(SEQ_MODEL) $(MACRO_MODELS) >> $(XCHECK_DIR)/files.f
 	echo tb/xdp_xcheck_tb.sv >> $(XCHECK_DIR)/files.f
 	$(POPPY_SIM) -f $(XCHECK_DIR)/files.f --top xdp_xcheck_tb > $(XCHECK_DIR)/sim.log 2>&1; \
 	    echo $$? > $(XCHECK_DIR)/sim.status
