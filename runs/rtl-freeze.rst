@@ -25,7 +25,7 @@ The changes after the freeze are listed below.
 ======  ====================================================================
 Commit  Change and reason
 ======  ====================================================================
-next    ``xdp_reset_sync``: each scan bypass of a reset synchronizer is an
+8d78ad8 ``xdp_reset_sync``: each scan bypass of a reset synchronizer is an
         instantiated AND-OR cell. The sign-off crossing check of the routed
         layout found the raw ``rst_n`` reaching 924 core registers in
         functional mode, because synthesis built the bypass mux with a
