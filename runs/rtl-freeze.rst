@@ -22,13 +22,13 @@ or a failing test, and the change and its reason are recorded here.
 
 The changes after the freeze are listed below.
 
-======  ====================================================================
-Commit  Change and reason
-======  ====================================================================
-8d78ad8 ``xdp_reset_sync``: each scan bypass of a reset synchronizer is an
-        instantiated AND-OR cell. The sign-off crossing check of the routed
-        layout found the raw ``rst_n`` reaching 924 core registers in
-        functional mode, because synthesis built the bypass mux with a
-        consensus term that keeps the pin in the path with ``scan_mode`` at
-        0. Function and reset timing are unchanged.
-======  ====================================================================
+=======  ====================================================================
+Commit   Change and reason
+=======  ====================================================================
+8d78ad8  ``xdp_reset_sync``: each scan bypass of a reset synchronizer is an
+         instantiated AND-OR cell. The sign-off crossing check of the routed
+         layout found the raw ``rst_n`` reaching 924 core registers in
+         functional mode, because synthesis built the bypass mux with a
+         consensus term that keeps the pin in the path with ``scan_mode`` at
+         0. Function and reset timing are unchanged.
+=======  ====================================================================
