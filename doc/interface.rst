@@ -248,13 +248,13 @@ but sets ``cmd_refused``.
 3.5 PROFILEp
 ------------
 
-=====  ======  ===============================================================
-Bits   Field   Description
-=====  ======  ===============================================================
-7:0    b       Shift of parity column 0 in rows 0 and m - 1 (m of 3 or 4)
-9:8    x       Row of the unshifted entry of parity column 0 (1 to m - 2)
+=====  ========  =============================================================
+Bits   Field     Description
+=====  ========  =============================================================
+7:0    b         Shift of parity column 0 in rows 0 and m - 1 (m of 3 or 4)
+9:8    x         Row of the unshifted entry of parity column 0 (1 to m - 2)
 31:10  reserved
-=====  ======  ===============================================================
+=====  ========  =============================================================
 
 A write to PROFILEp while a slot that uses profile p is not IDLE is refused,
 leaves the register unchanged and sets ``table_refused``.

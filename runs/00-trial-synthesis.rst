@@ -21,7 +21,7 @@ Netlist                      Instances    Flip-flops   Cell area
 ===========================  ===========  ===========  ==========
 Estimate                     48,000       --           6,000
 First full RTL               53,645       14,029       7,437
-After the first timing fixes 55,631       15,575       7,945
+After first timing fixes     55,631       15,575       7,945
 ===========================  ===========  ===========  ==========
 
 The first count is 11.8% above the estimate. Most of the difference is in
