@@ -120,21 +120,15 @@ if {[info exists ::scan_en_free] && $::scan_en_free} {
 # ---------------------------------------------------------------------------
 
 # xdp_sync first stages (stage1), xdp_reset_sync first stages (stage1_n),
-# the request fields that xdp_reg_cdc holds for the core, the firmware copy
-# of the read data, and the macros and ICGs inside their wrappers
+# the request fields that xdp_reg_cdc holds for the core and the firmware
+# copy of the read data
 set sync_first  {}
 set reset_first {}
 set held_fields {}
 set read_data   {}
-set macros      {}
-set clock_gates {}
 foreach cell [get_cells -hierarchical *] {
     set name [get_full_name $cell]
-    if {[regexp {(^|[./])u_macro$} $name]} {
-        lappend macros $cell
-    } elseif {[regexp {(^|[./])u_icg$} $name]} {
-        lappend clock_gates $cell
-    } elseif {[regexp {(^|[./])stage1(\[[0-9]+\])?(\$|$)} $name]} {
+    if {[regexp {(^|[./])stage1(\[[0-9]+\])?(\$|$)} $name]} {
         lappend sync_first $cell
     } elseif {[regexp {(^|[./])stage1_n(\$|$)} $name]} {
         lappend reset_first $cell
@@ -144,7 +138,7 @@ foreach cell [get_cells -hierarchical *] {
         lappend read_data $cell
     }
 }
-foreach group {sync_first reset_first held_fields read_data macros clock_gates} {
+foreach group {sync_first reset_first held_fields read_data} {
     if {![llength [set $group]]} {
         error "func.sdc: the pattern for $group matches nothing"
     }
@@ -152,20 +146,6 @@ foreach group {sync_first reset_first held_fields read_data macros clock_gates} 
 set sync_inputs      [get_pins -of_objects $sync_first  -filter "lib_pin_name == D"]
 set reset_inputs     [get_pins -of_objects $reset_first -filter "lib_pin_name == D"]
 set read_data_inputs [get_pins -of_objects $read_data   -filter "lib_pin_name == D"]
-
-# every other endpoint that a reset pin could reach, with macro inputs and
-# clock gate enables
-set reset_input_names [lmap pin $reset_inputs { get_full_name $pin }]
-set other_ends {}
-set ends [concat [all_registers -data_pins] \
-              [get_pins -of_objects $macros -filter "direction == input"] \
-              [get_pins -of_objects $clock_gates -filter "lib_pin_name == ENA"]]
-foreach pin $ends {
-    set name [get_full_name $pin]
-    if {$name ni $reset_input_names && ![string match */clk $name]} {
-        lappend other_ends $pin
-    }
-}
 
 # ---------------------------------------------------------------------------
 # Resets
@@ -176,12 +156,6 @@ foreach pin $ends {
 # in the cycle after the pin. Hold has no meaning there.
 set_max_delay 937.5 -ignore_clock_latency -from [get_ports {rst_n fw_rst_n}] -to $reset_inputs
 set_false_path -hold -from [get_ports {rst_n fw_rst_n}] -to $reset_inputs
-
-# With scan_mode at 0 the reset pins reach nothing beyond their synchronizer
-# inputs. Synthesis builds the scan bypass as a glitch-free mux, and copies
-# it, with a consensus term that keeps an arc from the pin open, so the timer
-# still finds paths from the pin through the bypass. They are false here.
-set_false_path -from [get_ports {rst_n fw_rst_n}] -to $other_ends
 
 # ---------------------------------------------------------------------------
 # Scan ports
