@@ -18,7 +18,11 @@ DONT_USE  ?= $(CELL_DONT_USE)
 OPENROAD  ?= openroad
 FLOW_DIR  ?= flow
 
-export DESIGN NETLIST SDC_FILES DONT_USE
+# The hold ECO reads sign-off's parasitics of the routed stage when given
+# their folder, and extracts its own otherwise.
+ECO_PARASITICS ?=
+
+export DESIGN NETLIST SDC_FILES DONT_USE ECO_PARASITICS
 export BUILD_DIR := $(PNR_DIR)
 
 FLOORPLAN_INPUTS := $(NETLIST) $(SDC_FILES) $(DONT_USE) $(addprefix $(FLOW_DIR)/,setup.tcl scan.tcl floorplan.tcl)
@@ -27,7 +31,8 @@ PLACE_INPUTS     := $(PNR_DIR)/pdn/$(DESIGN).odb $(SDC_FILES) $(DONT_USE) $(addp
 CTS_INPUTS       := $(PNR_DIR)/place/$(DESIGN).odb $(SDC_FILES) $(DONT_USE) $(PNR_HOOK_FILES) $(addprefix $(FLOW_DIR)/,setup.tcl clocks.tcl cts.tcl)
 GROUTE_INPUTS    := $(PNR_DIR)/cts/$(DESIGN).odb $(SDC_FILES) $(DONT_USE) $(PNR_HOOK_FILES) $(addprefix $(FLOW_DIR)/,setup.tcl groute.tcl)
 ROUTE_INPUTS     := $(PNR_DIR)/groute/$(DESIGN).odb $(SDC_FILES) $(addprefix $(FLOW_DIR)/,setup.tcl route.tcl)
-ECO_INPUTS       := $(PNR_DIR)/route/$(DESIGN).odb $(SDC_FILES) $(DONT_USE) $(PNR_HOOK_FILES) $(addprefix $(FLOW_DIR)/,setup.tcl eco.tcl)
+ECO_INPUTS       := $(PNR_DIR)/route/$(DESIGN).odb $(SDC_FILES) $(DONT_USE) $(PNR_HOOK_FILES) $(addprefix $(FLOW_DIR)/,setup.tcl eco.tcl) \
+                    $(if $(ECO_PARASITICS),$(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef)
 
 # A stage runs again only when the content of its inputs changes. Its stamp
 # holds their checksums and is rewritten only when they differ.
@@ -100,12 +105,19 @@ clock-report: $(PNR_DIR)/$(CLOCK_STAGE)/$(DESIGN).odb
 early: $(PNR_DIR)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(PNR_DIR)/place/$(DESIGN).def
 
-# Pictures of the placed and globally routed layout, and the overflow map,
-# in $(PNR_DIR)/pictures
-picture: $(PNR_DIR)/groute/$(DESIGN).odb
-	for stage in place groute; do \
-	    PICTURE_STAGE=$$stage QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/picture.py || exit 1; \
+# Pictures of the placed, globally routed and final layout, and the
+# overflow map, in $(PNR_DIR)/pictures. The small final picture is the one
+# the documents show.
+PICTURE_DOC      := doc/layout.png
+PICTURE_DOC_SIZE := 300000
+
+picture: $(FINAL_DIR)/$(DESIGN).gds
+	for stage in place groute final; do \
+	    PICTURE_STAGE=$$stage QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r scripts/picture.py || exit 1; \
 	done
+	test $$(stat -c %s $(PNR_DIR)/pictures/final_layout_small.png) -lt $(PICTURE_DOC_SIZE) \
+	    || { echo "picture: final_layout_small.png is not under $(PICTURE_DOC_SIZE) bytes"; exit 1; }
+	cp $(PNR_DIR)/pictures/final_layout_small.png $(PICTURE_DOC)
 
 # ---------------------------------------------------------------- sign-off
 # The whole sign-off run goes in the background with its own log, while the
@@ -131,6 +143,13 @@ signoff: finish
 	tail -3 $(SIGNOFF_LOG); \
 	if [ -n "$$failed" ]; then echo "project checks failed:$$failed"; fi; \
 	test $$signoff_status -eq 0 -a -z "$$failed"
+
+# Verdict and failing items of the last whole run, for the README
+SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
+
+.PHONY: signoff-summary
+signoff-summary:
+	python3 scripts/signoff_summary.py $(SIGNOFF_REPORT) signoff/pending runs/signoff.rst
 
 # ---------------------------------------------------------------- continuous integration
 .PHONY: ci

@@ -95,12 +95,11 @@ set_input_delay  {*}$firmware -min    0.0 $firmware_inputs
 set_output_delay {*}$firmware -max 4000.0 $firmware_outputs
 set_output_delay {*}$firmware -min    0.0 $firmware_outputs
 
-# A chain may start or end in either domain, so the scan ports are timed
-# against both clocks.
+# Every chain starts on a clk flop, and the fw_clk flops sit at the end of
+# the last chain behind a lockup latch, so the scan inputs are timed against
+# clk alone and a chain may end in either domain.
 set_input_delay  {*}$core     -max 4000.0 $scan_inputs
 set_input_delay  {*}$core     -min    0.0 $scan_inputs
-set_input_delay  {*}$firmware -max 4000.0 $scan_inputs -add_delay
-set_input_delay  {*}$firmware -min    0.0 $scan_inputs -add_delay
 set_output_delay {*}$core     -max 4000.0 $scan_outputs
 set_output_delay {*}$core     -min    0.0 $scan_outputs
 set_output_delay {*}$firmware -max 4000.0 $scan_outputs -add_delay

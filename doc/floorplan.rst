@@ -325,9 +325,9 @@ lower layers and lengthened the first trees.
 The memories are taken off the clock before the tree is built, because the
 tree builder otherwise puts them on a tree of their own that arrives far
 from the registers that feed and read them. Afterwards each memory gets a
-buffer beside its clock pin. The buffer is fed from the net that feeds the
-leaf buffer of most registers near the pin, or from the net one level
-above, and its size is chosen from the tree's buffers. The feed and size
+buffer beside its clock pin. The buffer is fed from the net that the leaf
+buffer of most registers near the pin drives, or from a net up to three
+levels above it, and its size is chosen from the tree's buffers. The feed and size
 that bring the memory nearest the mean arrival of those registers at both
 corners are kept. The registers near a pin are those within 30 um, the
 radius doubling until at least 16 are found. Where every register near a

@@ -85,12 +85,13 @@ proc sta_pin {iterm} {
   return $pin
 }
 
-# A net of the tree that reaches the clock port through buffers alone. A
-# memory must never be fed from behind a clock gate.
-proc ungated {net buffers} {
+# A net of the tree that reaches the clock port through buffers alone, and
+# that port's own clock if one is named. A memory must never be fed from
+# behind a clock gate.
+proc ungated {net buffers {clock ""}} {
   while {1} {
     if {[llength [$net getBTerms]] > 0} {
-      return 1
+      return [expr {$clock eq "" || [[lindex [$net getBTerms] 0] getName] eq $clock}]
     }
     set driver [net_driver_iterm $net]
     if {$driver eq "" || [[[$driver getInst] getMaster] getName] ni $buffers} {

@@ -42,13 +42,17 @@ estimate_parasitics -placement
 
 # ---------------------------------------------------------------- macro taps
 # Each memory gets a buffer of its own beside its clock pin. Its feed is the
-# net that feeds the ungated leaf buffer of most registers near the pin, or
-# a net up to two levels above it. Where every register near the pin sits behind a
-# clock gate, the three ungated buffers nearest the pin stand in for that
-# leaf. The feed and size that bring the memory nearest the mean arrival of
-# those registers at both corners are kept. The gap reported is the larger
-# of the two, and the depth counts the buffers between port and feed.
-set macro_feed_levels 3
+# net that the ungated leaf buffer of most registers near the pin drives, or
+# a net up to three levels above it. Where every register near the pin sits
+# behind a clock gate, the three ungated buffers nearest the pin stand in for
+# that leaf. The feed and size that bring the memory nearest the mean
+# arrival of those registers at both corners are kept. The gap reported is
+# the larger of the two, and the depth counts the buffers between port and
+# feed.
+#
+# The leaf's own output is a candidate because a heavily loaded leaf can be
+# 60 ps slower than a tap on its input net, as at the refill buffers.
+set macro_feed_levels 4
 set buffer_masters [lmap name $clock_buffers {[ord::get_db] findMaster $name}]
 set ungated_buffers {}
 foreach inst [$block getInsts] {
@@ -75,7 +79,7 @@ foreach entry [macro_clock_pins] {
       dict lappend arrivals $corner [clock_arrival $pin $clock $corner]
     }
     set leaf_net [$sink_iterm getNet]
-    if {[ungated $leaf_net $clock_buffers]} {
+    if {[ungated $leaf_net $clock_buffers $clock]} {
       dict incr leaves [[net_driver_iterm $leaf_net] getInst]
     }
   }
@@ -87,7 +91,13 @@ foreach entry [macro_clock_pins] {
   if {[dict size $leaves] > 0} {
     set candidates [list [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]]
   } else {
-    set ranked [lsort -real -index 1 [lmap buffer $ungated_buffers {
+    # Only buffers of the memory's own clock qualify. Near bank 4 the
+    # nearest ungated buffers can belong to the fw_clk tree.
+    set own_buffers [lmap buffer $ungated_buffers {
+      if {![ungated [[$buffer findITerm Y] getNet] $clock_buffers $clock]} continue
+      set buffer
+    }]
+    set ranked [lsort -real -index 1 [lmap buffer $own_buffers {
       lassign [iterm_point [$buffer findITerm Y]] buffer_x buffer_y
       list $buffer [expr {hypot($buffer_x - $x, $buffer_y - $y)}]
     }]]
@@ -95,7 +105,7 @@ foreach entry [macro_clock_pins] {
   }
   set feeds {}
   foreach leaf $candidates {
-    set feed [[$leaf findITerm A] getNet]
+    set feed [[$leaf findITerm Y] getNet]
     for {set level 0} {$level < $macro_feed_levels} {incr level} {
       lappend feeds $feed
       set upper [net_driver_iterm $feed]

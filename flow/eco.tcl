@@ -25,7 +25,13 @@ set eco_hold_margin 5.0
 
 remove_fillers
 global_route -start_incremental -allow_congestion
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
+  # Sign-off's own extraction of the routed stage, one file a corner
+  read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
+  read_spef -corner fast $::env(ECO_PARASITICS)/FF.spef
+} else {
+  extract_wires $dir
+}
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 global_route -end_incremental
@@ -46,5 +52,5 @@ save_stage eco
 write_verilog -remove_cells [concat $fill_masters $tap_master] $dir/$design_name.v
 
 # ---------------------------------------------------------------- routed timing
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_wires $dir
 write_timing_reports $dir

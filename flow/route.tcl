@@ -48,5 +48,5 @@ save_stage route
 write_verilog -remove_cells [concat $fill_masters $tap_master] $dir/$design_name.v
 
 # ---------------------------------------------------------------- routed timing
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_wires $dir
 write_timing_reports $dir

@@ -351,6 +351,17 @@ proc write_timing_reports {dir} {
   close $summary
 }
 
+# Extracted wires for both corners. The timer sees an extraction only once
+# it has been written out and read back, and keeps its placement estimates
+# until then.
+proc extract_wires {dir} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $dir/$::design_name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $dir/$::design_name.spef
+  }
+}
+
 # Tracks of overflow in a congestion report of the global router
 proc congestion_overflow {report} {
   set file [open $report]

@@ -72,7 +72,21 @@ Run   Change                  Netlist       Stage   WNS (ps)   TNS (ns)   Hold  
 22                                          groute  -15.1      -0.015     +10.0   5         --    43,373
 22                                          route   met        0          -50.2   2         0     43,373
 22                                          eco     +9.1       0          +5.8    --        0     43,373
+23    scan gates, held ports  cdddc64e4a7e  place   +24.5      0          +17.0   --        --    42,090
+23                                          groute  -3.5       -0.007     +10.1   --        --    43,390
+23                                          route   +155.8     0          -29.8   3         0     43,390
+23                                          eco     -4.8       -0.005     +9.9    --        0     43,399
+24    extraction timed, taps  cdddc64e4a7e  place   +24.5      0          +17.0   --        --    42,090
+24                                          groute  +9.8       0          +10.3   --        --    43,399
+24                                          route   +24.4      0          +4.0    5         0     43,399
+24                                          eco     +24.1      0          +10.8   --        0     43,548
 ====  ======================  ============  ======  =========  =========  ======  ========  ====  ======
+
+From run 23 on the 92 scan crossings are bounded by the constraints and
+WNS covers every endpoint. The route and ECO rows up to run 23 were timed
+on placement estimates, because the extraction never reached the timer
+(record of runs 23 and 24). Their hold figures are not comparable with
+those of run 24.
 
 Run 18 stopped at pin access and run 19 at fill (record of runs 18 to
 22). The ECO of run 21 repaired hold on the routed database and was routed
@@ -110,4 +124,6 @@ Run   Record                                           Decision
 15    Rail stacks taken off M6 and M7                  M5 straps, stack pads on the tracks
 18    First detailed routes                            memory pins on tracks, 0.08 um between
                                                        memories, ungated macro taps
+23    Extraction read by the timer, taps on own clock  routed timing from extracted wires,
+                                                       memory taps fed from their own clock
 ====  ===============================================  ===============================================

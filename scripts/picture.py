@@ -5,6 +5,7 @@
 
 import os
 import re
+import sys
 
 import pya
 
@@ -15,6 +16,35 @@ platform_dir = os.environ["FLOW_HOME"] + "/platforms/asap7"
 picture_dir = os.path.join(build_dir, "pictures")
 width = int(os.environ.get("PICTURE_WIDTH", "1200"))
 os.makedirs(picture_dir, exist_ok=True)
+
+# ---------------------------------------------------------------- routed layout
+# The final GDS is drawn with its metals, M1 at the bottom and M7 on top.
+# M8 and M9 carry only the bump mesh and would hide the rest.
+if stage == "final":
+    metal_colors = ((19, 0x404040), (20, 0x2a6fdb), (30, 0x1fa35a), (40, 0xd8a01c),
+                    (50, 0xc03030), (60, 0x8a4fd0), (70, 0x20b8c8))
+    view = pya.LayoutView()
+    view.set_config("background-color", "#000000")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    index = view.load_layout(os.path.join(build_dir, "final", design + ".gds"), False)
+    view.clear_layers()
+    for number, color in metal_colors:
+        node = pya.LayerPropertiesNode()
+        node.source = "%d/0@1" % number
+        node.fill_color = color
+        node.frame_color = color
+        node.dither_pattern = 0
+        node.width = 0
+        view.insert_layer(view.end_layers(), node)
+    view.max_hier()
+    view.zoom_fit()
+    box = view.cellview(index).layout().top_cell().dbbox()
+    for name, picture_width in (("final_layout.png", width), ("final_layout_small.png", width // 2)):
+        path = os.path.join(picture_dir, name)
+        view.save_image(path, picture_width, int(picture_width * box.height() / box.width()))
+        print("picture:", path)
+    sys.exit(0)
 
 # ---------------------------------------------------------------- cell sizes
 # The DEF is read as text. KLayout's own reader leaves the memories without
