@@ -80,6 +80,9 @@ Run   Change                  Netlist       Stage   WNS (ps)   TNS (ns)   Hold  
 24                                          groute  +9.8       0          +10.3   --        --    43,399
 24                                          route   +24.4      0          +4.0    5         0     43,399
 24                                          eco     +24.1      0          +10.8   --        0     43,548
+25    current commit          cd9d0ac507cd  place   +24.5      0          +17.1   --        --    --
+25                                          route   +59.1      0          +3.5    23        0     --
+25                                          eco     +59.1      0          +9.8    --        0     43,116
 ====  ======================  ============  ======  =========  =========  ======  ========  ====  ======
 
 From run 23 on the 92 scan crossings are bounded by the constraints and
@@ -102,6 +105,11 @@ all but seven are, which end in the spill engine's AXI4 address registers
 Runs 13 and 14 differ only by two pins moved 0.2 um, yet their global route
 WNS differs by 146 ps. A change that moves the global route WNS by less than
 that in one run has not been shown to help.
+
+Run 25 takes the flow of run 24 unchanged to the current commit, with the
+reset bypass cells, the gated scan outputs and the later constraints. Its
+global route left 23 tracks of overflow, which the route stage accepts up to
+120, and detailed routing closed with no violation.
 
 2 Records
 =========

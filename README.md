@@ -12,33 +12,43 @@ block is implemented flat on ASAP7 with the product's approved cell list, at
 
 ![Placed layout](doc/layout.png)
 
-The picture is the placed layout of layout run 14 (runs/runs.rst): the eight
+The picture is the placed layout of layout run 14 (runs/runs.rst), which
+shows the floorplan best: the eight
 banks in two rows on the north and south core edges, the lanes and pending
 buffer in the horizontal channel, the spill buffers in the north-east, the
 readout buffers and the pass-through output stage on the east edge.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `ff2ceeb`
+The design is **not signed off**. The RTL was frozen at commit `ff2ceeb`,
+with one later change whose reason came from the sign-off crossing check
 (runs/rtl-freeze.rst). RTL, testbench, constraints, synthesis and the
 layout flow from synthesis to GDS are in place, and every landing check
-passes. The whole sign-off run does not pass yet, and its open items stand
-in signoff/pending. Targets against measured results are listed below, each
-with the run that measured it.
+passes. The last whole sign-off run (layout run 24, built before the last
+RTL and constraint changes) passed lock, size, design, bench, coverage,
+mutants, placement, grid, DRC and LVS, failed structure and crossings, and
+stopped before its timing, power and IR checks reported. On layout run 25,
+built from the current RTL and constraints, structure and crossings pass. The open items
+stand in signoff/pending. Targets against measured results are listed
+below, each with the run or commit that measured it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 0.9375 ns | placed WNS +20.1 ps, global route WNS -159.9 ps (slow corner, ideal clocks) | layout run 14 |
-| Firmware clock | 2.5 ns | met at placement | layout run 14 |
+| Core clock, setup at the slow corner | 0.9375 ns | placed WNS +24.5 ps, TNS 0 (estimated wires) | layout run 25 and CI placement |
+| Core clock, routed | 0.9375 ns | setup +59.1 ps (slow), hold +9.8 ps (fast), by the flow's own extraction; sign-off's timing not judged yet | layout run 25 |
+| Firmware clock | 2.5 ns | met at placement and after routing | layout runs 14 and 24 |
 | Sustained rate, weight-4 columns | 2.0 cycles per block | 2.0 | sign-off bench, `+test=workload` |
-| Pass-through latency | constant, at most 4 | 3 on every beat | testbench assertion |
-| Update write-back | at most 6 cycles | 6 (group B), 5 (group A) | RTL assertion in the top |
-| Instances | about 48,000 | see runs/runs.rst | synthesis |
-| SLVT share | at most 35% | 0.4% | synthesis report |
-| Starting utilization | 46% | 45.9% | floorplan |
-| Static IR drop | 2% on VDD and VSS | not yet measured | |
-| Slew, capacitance, hold at the fast corner | sign-off limits | not yet measured | |
-| DRC, LVS | no class beyond a stock block's | not yet run | |
+| Pass-through latency | constant, at most 4 | 3 on every beat | testbench check |
+| Update write-back | at most 6 cycles | 5 (units 0, 1), 6 (units 2, 3) | RTL assertion in the top |
+| Instances | about 48,000 planned | 55,982 synthesized (53,645 at trial synthesis) | runs/00-trial-synthesis.rst |
+| SLVT share | at most 35% | 0.5% synthesized, 5.8% routed | synthesis report, run 24 |
+| Starting utilization | 46% | 45.9% (48.5% routed) | floorplan, run 24 |
+| Static IR drop | 2% on VDD and VSS | not judged yet (grid estimate 8.6 mV, 1.4%) | |
+| Scan | 16 chains within 10% | 16 chains of 973 to 974 flops, shift simulation passes | run 24 |
+| Banned cells | none | none in 11 netlists and DEF files | run 24 |
+| DRC, LVS | no class beyond a stock block's | both pass on run 24 (DRC on 194 of 968 windows) | sign-off, run 24 |
+| Coverage | 90% lines and branches | 95.8% lines, 94.0% branches | CI, commit `f424de1` |
+| Mutants | 85% all, 70% control | 96.7% all, 70.0% control | CI, commit `f424de1` |
 
 Timing and power figures that rest on the fakeram macros are estimates,
 because their Liberty is typical only.
@@ -46,7 +56,7 @@ because their Liberty is typical only.
 ## Build and test
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, bench and mutant checks, the cell-list self-test,
+command's lock, design, bench, coverage and mutant checks, the cell-list self-test,
 synthesis and the layout through placement, the banned-cell check on every
 netlist and DEF, the floorplan and scan checks, the four-state reset check,
 the equivalence proof of the placed netlist against the RTL, and the early
@@ -57,6 +67,8 @@ sign-off of the placed DEF. It ends with a line `N passed, N failed`.
 | `make synth` | synthesized netlist in `build/xdp_encoder/synth/` |
 | `make place` | floorplan, power grid and placement databases |
 | `make groute` | global route and congestion map |
+| `make finish` | clock tree, routing, hold ECO, final DEF, netlist and GDS |
+| `make signoff` | the whole sign-off run beside the project's own checks |
 | `make check-floorplan` | floorplan and scan targets of the placed design |
 | `make equiv` | equivalence of a netlist with the RTL |
 | `make ci` | every landing check |
