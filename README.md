@@ -35,7 +35,7 @@ below, each with the run or commit that measured it.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, setup at the slow corner | 0.9375 ns | placed WNS +24.5 ps, TNS 0 (estimated wires) | layout run 25 and CI placement |
-| Core clock, routed | 0.9375 ns | setup +59.1 ps (slow), hold +9.8 ps (fast), by the flow's own extraction; sign-off's timing not judged yet | layout run 25 |
+| Core clock, routed | 0.9375 ns | setup +59.1 ps (slow), hold +9.8 ps (fast) by the flow's extraction; sign-off's fast corner: functional hold +9.4 ps, one functional setup miss of -162 ps on the scan lockup crossing into fw_clk, scan-mode hold misses up to -155 ps; slow and typical corners not judged yet | layout run 25 |
 | Firmware clock | 2.5 ns | met at placement and after routing | layout runs 14 and 24 |
 | Sustained rate, weight-4 columns | 2.0 cycles per block | 2.0 | sign-off bench, `+test=workload` |
 | Pass-through latency | constant, at most 4 | 3 on every beat | testbench check |
