@@ -104,15 +104,18 @@ if {[info exists ::scan_en_free] && $::scan_en_free} {
     # Left free in the layout only, so that shift paths get hold repair. Its
     # setup into the firmware domain means nothing in functional mode.
     set_false_path -setup -from [get_ports scan_en] -to [get_clocks fw_clk]
+}
 
-    # With scan_en free the scan-in pins are timed too, and the lockup latch
-    # at the end of the clk part of a chain feeds a firmware-domain flop.
-    # Shift between the domains is timed in the scan mode, where both clocks
-    # come from the tester.
-    set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
-    if {[llength $lockup_outputs] > 0} {
-        set_false_path -from [get_clocks clk] -through $lockup_outputs -to [get_clocks fw_clk]
-    }
+# The lockup latch at the end of the clk part of the last chain feeds the
+# scan input of a firmware-domain flop. With scan_en at 0 that input is not
+# selected, but the flop's setup check on it stays. Shift between the
+# domains is timed in the scan mode, where both clocks come from the tester;
+# here the crossing is bounded like the others. The latches exist only once
+# the layout has stitched the chains.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches] > 0} {
+    set_max_delay 937.5 -ignore_clock_latency -from $lockup_latches -to [get_clocks fw_clk]
+    set_false_path -hold -from $lockup_latches -to [get_clocks fw_clk]
 }
 
 # ---------------------------------------------------------------------------

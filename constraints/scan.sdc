@@ -104,3 +104,43 @@ set_output_delay {*}$core     -max 4000.0 $scan_outputs
 set_output_delay {*}$core     -min    0.0 $scan_outputs
 set_output_delay {*}$firmware -max 4000.0 $scan_outputs -add_delay
 set_output_delay {*}$firmware -min    0.0 $scan_outputs -add_delay
+
+# ---------------------------------------------------------------------------
+# Functional crossings
+# ---------------------------------------------------------------------------
+
+# The register port's crossings between clk and fw_clk: the first stages of
+# the xdp_sync synchronizers, the request fields that xdp_reg_cdc holds for
+# the core (core_we, core_addr, core_wdata) and the firmware copy of the
+# read data (reg_rdata). In shift, scan_en selects the scan input of every
+# flop, so these functional inputs load nothing; in the functional mode
+# they are bounded crossings without a hold check. Their setup stays timed
+# at the scan period, and the shift paths between the domains, which run
+# only through the lockup latch, keep both checks.
+set sync_first {}
+set held_fields {}
+set read_data {}
+foreach cell [get_cells -hierarchical *] {
+    set name [get_full_name $cell]
+    if {[regexp {(^|[./])stage1(\[[0-9]+\])?(\$|$)} $name]} {
+        lappend sync_first $cell
+    } elseif {[regexp {(^|[./])core_(we|addr|wdata)(\[[0-9]+\])?(\$|$)} $name]} {
+        lappend held_fields $cell
+    } elseif {[regexp {(^|[./])reg_rdata(\[[0-9]+\])?(\$|$)} $name]} {
+        lappend read_data $cell
+    }
+}
+foreach group {sync_first held_fields read_data} {
+    if {![llength [set $group]]} {
+        error "scan.sdc: the pattern for $group matches nothing"
+    }
+}
+set sync_inputs      [get_pins -of_objects $sync_first -filter "lib_pin_name == D"]
+set read_data_inputs [get_pins -of_objects $read_data  -filter "lib_pin_name == D"]
+
+# Functional crossing into the first synchronizer stages: no hold in shift
+set_false_path -hold -to $sync_inputs
+# Held request fields into the core domain: no hold in shift
+set_false_path -hold -from $held_fields -to [get_clocks clk]
+# Core read data into the firmware copy: no hold in shift
+set_false_path -hold -from [get_clocks clk] -to $read_data_inputs
