@@ -14,24 +14,34 @@ DESIGN    := $(DESIGN_TOP)
 PNR_DIR   ?= $(BLOCK_DIR)
 NETLIST   ?= $(SYNTH_NETLIST)
 SDC_FILES ?= constraints/func.sdc
+SCAN_SDC_FILES ?= constraints/scan.sdc
 DONT_USE  ?= $(CELL_DONT_USE)
 OPENROAD  ?= openroad
 FLOW_DIR  ?= flow
+
+# Detailed routing starts from a global route whose overflow against the
+# adjusted capacity is at most this many tracks. Every overflowing edge of
+# runs 25 and 26 still had free tracks (no edge short of tracks); they lie
+# at the west pin edge of bank column 1, where the wires that cross the
+# field over the banks on M6 meet the vertical channel. The allowance is an
+# open item in signoff/pending.
+ROUTE_OVERFLOW_ALLOWED ?= 40
+export ROUTE_OVERFLOW_ALLOWED
 
 # The hold ECO reads sign-off's parasitics of the routed stage when given
 # their folder, and extracts its own otherwise.
 ECO_PARASITICS ?=
 
-export DESIGN NETLIST SDC_FILES DONT_USE ECO_PARASITICS
+export DESIGN NETLIST SDC_FILES SCAN_SDC_FILES DONT_USE ECO_PARASITICS
 export BUILD_DIR := $(PNR_DIR)
 
 FLOORPLAN_INPUTS := $(NETLIST) $(SDC_FILES) $(DONT_USE) $(addprefix $(FLOW_DIR)/,setup.tcl scan.tcl floorplan.tcl)
 PDN_INPUTS       := $(PNR_DIR)/floorplan/$(DESIGN).odb $(addprefix $(FLOW_DIR)/,setup.tcl pdn.tcl)
 PLACE_INPUTS     := $(PNR_DIR)/pdn/$(DESIGN).odb $(SDC_FILES) $(DONT_USE) $(addprefix $(FLOW_DIR)/,setup.tcl scan.tcl place.tcl)
-CTS_INPUTS       := $(PNR_DIR)/place/$(DESIGN).odb $(SDC_FILES) $(DONT_USE) $(PNR_HOOK_FILES) $(addprefix $(FLOW_DIR)/,setup.tcl clocks.tcl cts.tcl)
+CTS_INPUTS       := $(PNR_DIR)/place/$(DESIGN).odb $(SDC_FILES) $(SCAN_SDC_FILES) $(DONT_USE) $(PNR_HOOK_FILES) $(addprefix $(FLOW_DIR)/,setup.tcl clocks.tcl cts.tcl)
 GROUTE_INPUTS    := $(PNR_DIR)/cts/$(DESIGN).odb $(SDC_FILES) $(DONT_USE) $(PNR_HOOK_FILES) $(addprefix $(FLOW_DIR)/,setup.tcl groute.tcl)
 ROUTE_INPUTS     := $(PNR_DIR)/groute/$(DESIGN).odb $(SDC_FILES) $(addprefix $(FLOW_DIR)/,setup.tcl route.tcl)
-ECO_INPUTS       := $(PNR_DIR)/route/$(DESIGN).odb $(SDC_FILES) $(DONT_USE) $(PNR_HOOK_FILES) $(addprefix $(FLOW_DIR)/,setup.tcl eco.tcl) \
+ECO_INPUTS       := $(PNR_DIR)/route/$(DESIGN).odb $(SDC_FILES) $(SCAN_SDC_FILES) $(DONT_USE) $(PNR_HOOK_FILES) $(addprefix $(FLOW_DIR)/,setup.tcl eco.tcl) \
                     $(if $(ECO_PARASITICS),$(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef)
 
 # A stage runs again only when the content of its inputs changes. Its stamp

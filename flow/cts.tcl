@@ -153,6 +153,13 @@ foreach entry [macro_clock_pins] {
 close $report
 detailed_placement
 
+# The registers around the refill buffers sit behind clock gates, and even
+# the leaf's own output is about 50 ps early there; the trim sizes each tap
+# and adds a second buffer where one is not enough.
+estimate_parasitics -placement
+trim_macro_taps $tap_masters $tap_first_masters $tap_tolerance $tap_max_slew $dir/macro_trim.rpt 1
+detailed_placement
+
 # ---------------------------------------------------------------- repair
 # The port budgets count from the mean arrival at the registers, which is
 # known only now, so the constraints are read again.
@@ -169,5 +176,12 @@ check_placement -verbose -report_file_name $dir/check_placement.rpt
 estimate_parasitics -placement
 check_constraints $dir/check_setup.rpt
 write_timing_reports $dir
+
+# ---------------------------------------------------------------- scan-mode hold
+# The scan constraints replace the functional ones for this repair; the
+# next stage reads the functional ones again.
+repair_scan_hold $scan_hold_margin $dir/hold_scan.rpt
+detailed_placement
+check_placement -verbose -report_file_name $dir/check_placement.rpt
 
 save_stage cts

@@ -4,8 +4,8 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/clocks.tcl
 load_stage route {slow fast}
-read_constraints 1
 dont_use_cells
 run_hook repair
 
@@ -32,6 +32,23 @@ if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
 } else {
   extract_wires $dir
 }
+
+# The memories' taps on extracted wires, then hold in the scan mode and in
+# the functional mode. The scan constraints go first, into the session's
+# first mode, which set_mode then gives to the functional ones.
+read_constraints 1 $::env(SCAN_SDC_FILES)
+trim_macro_taps $tap_masters $tap_first_masters $tap_tolerance $tap_max_slew $dir/macro_trim.rpt
+repair_timing -hold -hold_margin $eco_hold_margin
+report_checks -path_delay min -corner fast -group_path_count 20 -format end > $dir/hold_scan.rpt
+report_worst_slack -min >> $dir/hold_scan.rpt
+set_mode func
+read_constraints 1
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# Hold buffers can be left driving more than their Liberty limit (run 25: a
+# hold buffer at 23.7 fF against 23.0 at the fast corner), so the electrical
+# limits are repaired after them, and hold once more.
+repair_design
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 global_route -end_incremental

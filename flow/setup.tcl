@@ -112,6 +112,22 @@ set macro_clock_pin      clk
 set macro_radius         30.0
 set macro_neighbours     16
 
+# Tap trim: sizes of the buffer that drives a memory's clock pin, sizes of
+# the buffer ahead of it where a second one is needed, the gap left alone
+# (ps) and the largest clock slew allowed at the slow corner (ps; sign-off
+# allows 60 at the typical one)
+set tap_masters {
+  BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R
+}
+set tap_first_masters {
+  BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R
+  HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+}
+set tap_tolerance 8.0
+set tap_max_slew  55.0
+set scan_hold_margin 10.0
+
 # ---------------------------------------------------------------- repair after the tree
 # The fakeram inputs ask 50 ps of hold at every corner
 set hold_margin         10.0
@@ -202,7 +218,10 @@ proc save_stage {stage} {
 
 # Names in the constraints that match nothing must stop the flow, so the
 # getters are made strict while the files are read.
-proc read_constraints {{clock_tree_built 0}} {
+proc read_constraints {{clock_tree_built 0} {files ""}} {
+  if {$files eq ""} {
+    set files $::env(SDC_FILES)
+  }
   set ::scan_en_free 1
   set ::clock_tree_built $clock_tree_built
   set getters {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
@@ -217,7 +236,7 @@ proc read_constraints {{clock_tree_built 0}} {
     }]
   }
   set failed [catch {
-    foreach sdc $::env(SDC_FILES) {
+    foreach sdc $files {
       read_sdc $sdc
     }
   } message]
@@ -229,6 +248,24 @@ proc read_constraints {{clock_tree_built 0}} {
     error "constraints: $message"
   }
   source $::platform_dir/setRC.tcl
+}
+
+# Hold in the scan mode, on the design as it stands. The functional
+# constraints leave scan_en free, so the shift paths get hold repair with
+# them; what only the scan mode times is the scan inputs' paths to the
+# first flops of the chains and the resets' paths to the first stages of
+# their synchronizers, which the functional mode holds constant or bounds
+# without hold. Where the session's mode holds constraints already, the
+# scan mode replaces them; otherwise a later set_mode func replaces the
+# scan constraints, and the scenes of the corners stay with the mode.
+proc repair_scan_hold {margin report} {
+  if {[llength [all_clocks]] > 0} {
+    set_mode scan
+  }
+  read_constraints 1 $::env(SCAN_SDC_FILES)
+  repair_timing -hold -hold_margin $margin
+  report_checks -path_delay min -corner fast -group_path_count 20 -format end > $report
+  report_worst_slack -min >> $report
 }
 
 # Ports that the functional constraints hold constant (scan inputs by case

@@ -15,7 +15,10 @@ set_wire_rc -clock -layer $clock_estimate_layer
 switch -- $stage {
   cts     { estimate_parasitics -placement }
   groute  { estimate_parasitics -global_routing }
-  default { extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules }
+  default {
+    # The timer sees an extraction only once it is read back
+    extract_wires [stage_dir checks/clock_$stage]
+  }
 }
 
 set corners  {slow fast}
