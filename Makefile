@@ -88,6 +88,24 @@ $(FINAL_DIR)/$(DESIGN).gds: $(PNR_DIR)/$(FINAL_STAGE)/$(DESIGN).odb flow/gds.py
 .PHONY: finish
 finish: $(FINAL_DIR)/$(DESIGN).gds
 
+# ---------------------------------------------------------------- hand-off views
+# Liberty timing models of the routed block at the slow, typical and fast
+# corners, each written in a session of its own, and the LEF abstract. The
+# routed netlist, DEF and GDS stand in $(FINAL_DIR), the extraction in the
+# ECO stage's folder and the constraints in constraints/.
+VIEW_STAGE   ?= $(FINAL_STAGE)
+VIEW_CORNERS := SS TT FF
+VIEWS_DIR    := $(PNR_DIR)/views
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(PNR_DIR)/$(VIEW_STAGE)/$(DESIGN).odb $(SDC_FILES) flow/views.tcl flow/setup.tcl
+	mkdir -p $(@D)
+	VIEW_CORNER=$* VIEW_STAGE=$(VIEW_STAGE) $(PNR_SCRIPT) flow/views.tcl > $(@D)/$*.log 2>&1 \
+	    || { tail -5 $(@D)/$*.log; rm -f $@; exit 1; }
+	tail -1 $(@D)/$*.log
+
+.PHONY: views
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+
 # ---------------------------------------------------------------- checks
 .PHONY: check-floorplan check-final check-layout-cells clock-report early picture
 
@@ -136,6 +154,9 @@ picture: $(FINAL_DIR)/$(DESIGN).gds
 # since a changed input would otherwise start the flow under the running
 # sign-off.
 SIGNOFF_LOG    := $(PNR_DIR)/signoff.log
+# --record writes the run's figures to runs/signoff.csv, for a run whose
+# figures are to be committed
+SIGNOFF_FLAGS  ?=
 PROJECT_CHECKS := check-layout-cells scan-shift xcheck check-floorplan check-final clock-report
 CHECK_AS_BUILT := $(addprefix -o ,$(SYNTH_NETLIST) $(CELL_APPROVED) \
                     $(foreach stage,floorplan pdn place cts groute route eco,$(PNR_DIR)/$(stage)/$(DESIGN).odb) \
@@ -143,7 +164,7 @@ CHECK_AS_BUILT := $(addprefix -o ,$(SYNTH_NETLIST) $(CELL_APPROVED) \
 
 .PHONY: signoff project-checks
 signoff: finish
-	signoff run signoff/$(DESIGN).toml > $(SIGNOFF_LOG) 2>&1 & signoff_pid=$$!; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1 & signoff_pid=$$!; \
 	failed=""; \
 	for check in $(PROJECT_CHECKS); do \
 	    $(MAKE) --no-print-directory $(CHECK_AS_BUILT) $$check SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v \

@@ -120,6 +120,39 @@ proc net_driver_iterm {net} {
   return ""
 }
 
+# ---------------------------------------------------------------- slew
+# Buffers of the clock trees (on nets of the clock type; data buffers share
+# their sizes) whose output slew at the slow corner exceeds max_slew (ps)
+# get the next larger size of the list, until they meet it or are the
+# largest. The list is ordered from small to large.
+proc upsize_slow_clock_buffers {masters max_slew report_file} {
+  set report [open $report_file w]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    set at [lsearch -exact $masters $name]
+    if {$at < 0 || [[$inst findITerm Y] getNet] eq "NULL"
+        || [[[$inst findITerm Y] getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set pin [sta_pin [$inst findITerm Y]]
+    set before [pin_slew $pin slow]
+    set slew $before
+    while {$slew > $max_slew && $at < [llength $masters] - 1} {
+      incr at
+      $inst swapMaster [find_master [lindex $masters $at]]
+      set slew [pin_slew $pin slow]
+    }
+    if {[[$inst getMaster] getName] ne $name} {
+      puts $report [format "%-32s %-22s %7.1f ps  %-22s %7.1f ps" [$inst getName] $name $before \
+        [[$inst getMaster] getName] $slew]
+      incr count
+    }
+  }
+  close $report
+  puts "clocks: $count clock buffers upsized for slew"
+}
+
 # ---------------------------------------------------------------- tap trim
 # On the routed design, each memory's tap buffer is given the size and
 # flavour that bring the memory's clock nearest the mean arrival of the

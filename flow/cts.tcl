@@ -40,6 +40,14 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
 estimate_parasitics -placement
 
+# The tree builder leaves some inner buffers above its slew target: in run
+# 26 a BUFx4f at the sixth level drove 23 fF at 81 ps, and the spill
+# engine's AXI4 address registers below it arrived 47 ps after the mean of
+# clk at the slow corner, over the 5% of the period that port registers may
+# stand from it. Such buffers are given the next size up until they meet
+# the target.
+upsize_slow_clock_buffers $clock_buffers $clock_max_slew $dir/clock_upsize.rpt
+
 # ---------------------------------------------------------------- macro taps
 # Each memory gets a buffer of its own beside its clock pin. Its feed is the
 # net that the ungated leaf buffer of most registers near the pin drives, or

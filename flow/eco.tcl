@@ -22,6 +22,8 @@ set dir [stage_dir eco]
 # wires are extracted after the incremental session is opened, so that the
 # repair reads them and not estimates.
 set eco_hold_margin 5.0
+set eco_port_buffer BUFx4f_ASAP7_75t_L
+set eco_setup_margin 10.0
 
 remove_fillers
 global_route -start_incremental -allow_congestion
@@ -37,6 +39,12 @@ if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
 # the functional mode. The scan constraints go first, into the session's
 # first mode, which set_mode then gives to the functional ones.
 read_constraints 1 $::env(SCAN_SDC_FILES)
+
+# Clock buffers over the slew target on the routed wires (run 26: one at
+# 81 ps above the spill engine's AXI4 address registers, which arrived
+# 47 ps after the mean of clk) get the next size up, before the memory
+# taps are trimmed against the registers' arrivals.
+upsize_slow_clock_buffers $clock_buffers $clock_max_slew $dir/clock_upsize.rpt
 trim_macro_taps $tap_masters $tap_first_masters $tap_tolerance $tap_max_slew $dir/macro_trim.rpt
 repair_timing -hold -hold_margin $eco_hold_margin
 report_checks -path_delay min -corner fast -group_path_count 20 -format end > $dir/hold_scan.rpt
@@ -44,6 +52,59 @@ report_worst_slack -min >> $dir/hold_scan.rpt
 set_mode func
 read_constraints 1
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# ---------------------------------------------------------------- port buffers
+# Every port that switches must meet a buffer, so that its load and drive
+# are known to the next level. Remapping and repair before this stage leave
+# some port nets on logic: in run 26 sign-off's electrical check found 50
+# ports on logic gates. Each such port gets a buffer of its own beside its
+# pin, strong enough to drive the wire into the core: an input's
+# buffer drives all of the port net's loads, and an output's buffer takes
+# the old driver and drives the port. Hold buffers count as buffers; the
+# clock ports have the root buffers of their trees.
+proc is_buffer {iterm} {
+  set name [[[$iterm getInst] getMaster] getName]
+  return [expr {[string match BUF* $name] || [string match HB* $name]}]
+}
+
+proc buffer_bare_ports {master report_file} {
+  set block [ord::get_db_block]
+  set report [open $report_file w]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [get_clocks -quiet $name] ne ""} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![is_buffer $iterm]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set buffer [insert_buffer -buffer_cell $master -net [get_nets -of_objects [get_ports $name]] \
+      -location [list $x $y] -buffer_name port_buffer -net_name port_net]
+    puts $report "$name [$bterm getIoType] [get_full_name $buffer]"
+    incr count
+  }
+  close $report
+  puts "eco: $count ports given a buffer"
+}
+
+buffer_bare_ports $eco_port_buffer $dir/port_buffers.rpt
+
+# The port buffers add delay to the port paths, some of which carry hold
+# buffers from earlier stages. Setup is repaired once more here, without
+# taking buffers out, so that the hold buffers stay.
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 
 # Hold buffers can be left driving more than their Liberty limit (run 25: a
 # hold buffer at 23.7 fF against 23.0 at the fast corner), so the electrical
