@@ -83,6 +83,15 @@ Run   Change                  Netlist       Stage   WNS (ps)   TNS (ns)   Hold  
 25    current commit          cd9d0ac507cd  place   +24.5      0          +17.1   --        --    --
 25                                          route   +59.1      0          +3.5    23        0     --
 25                                          eco     +59.1      0          +9.8    --        0     43,116
+26    scan hold, tap trim     cd9d0ac507cd  place   +24.5      0          +17.1   --        --    41,995
+26                                          groute  +27.7      0          +10.2   --        --    43,086
+26                                          route   +31.8      0          +7.7    25        0     43,086
+26                                          eco     +29.3      0          +9.6    --        0     43,173
+27    port buffers, clock     cd9d0ac507cd  place   +24.5      0          +17.1   --        --    41,995
+      slew                                                                                          
+27                                          groute  +74.2      0          +11.0   --        --    43,090
+27                                          route   +75.2      0          +2.6    19        0     43,090
+27                                          eco     +37.0      0          +9.7    --        0     43,233
 ====  ======================  ============  ======  =========  =========  ======  ========  ====  ======
 
 From run 23 on the 92 scan crossings are bounded by the constraints and
@@ -111,8 +120,19 @@ reset bypass cells, the gated scan outputs and the later constraints. Its
 global route left 23 tracks of overflow, which the route stage accepts up to
 120, and detailed routing closed with no violation.
 
+Run 26 adds hold repair in the scan mode after the tree and in the ECO, and
+trims the memory clock taps on estimated and on extracted wires (record of
+run 26). Its whole sign-off run found 50 ports on logic gates with no
+buffer (electrical) before it was stopped. Run 27 gives each such port a
+buffer in the ECO, repairs setup once more after them, and upsizes clock
+buffers above the slew target after the tree and on the routed wires, which
+brought the port registers of clk from 47.1 to 29.8 ps of the mean at the
+slow corner. The route rows from run 24 on are timed on extracted wires.
+Overflow before routing is against the adjusted capacity; no edge of runs
+25 to 27 was short of tracks.
+
 2 Records
-=========
+==========
 
 The records of the runs that decided something are listed below.
 
@@ -134,4 +154,6 @@ Run   Record                                           Decision
                                                        memories, ungated macro taps
 23    Extraction read by the timer, taps on own clock  routed timing from extracted wires,
                                                        memory taps fed from their own clock
+26    Scan-mode hold, lockup crossing, memory taps     scan-mode hold repair, tap trim; the
+                                                       overflow before routing stays open
 ====  ===============================================  ===============================================
