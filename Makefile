@@ -134,8 +134,8 @@ early: $(PNR_DIR)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(PNR_DIR)/place/$(DESIGN).def
 
 # Pictures of the placed, globally routed and final layout, and the
-# overflow map, in $(PNR_DIR)/pictures. The small final picture is the one
-# the documents show.
+# overflow map, in $(PNR_DIR)/pictures. The placed picture is the one the
+# documents show: the routed drawing is too dense to read.
 PICTURE_DOC      := doc/layout.png
 PICTURE_DOC_SIZE := 300000
 
@@ -143,9 +143,9 @@ picture: $(FINAL_DIR)/$(DESIGN).gds
 	for stage in place groute final; do \
 	    PICTURE_STAGE=$$stage QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r scripts/picture.py || exit 1; \
 	done
-	test $$(stat -c %s $(PNR_DIR)/pictures/final_layout_small.png) -lt $(PICTURE_DOC_SIZE) \
-	    || { echo "picture: final_layout_small.png is not under $(PICTURE_DOC_SIZE) bytes"; exit 1; }
-	cp $(PNR_DIR)/pictures/final_layout_small.png $(PICTURE_DOC)
+	test $$(stat -c %s $(PNR_DIR)/pictures/place_layout.png) -lt $(PICTURE_DOC_SIZE) \
+	    || { echo "picture: place_layout.png is not under $(PICTURE_DOC_SIZE) bytes"; exit 1; }
+	cp $(PNR_DIR)/pictures/place_layout.png $(PICTURE_DOC)
 
 # ---------------------------------------------------------------- sign-off
 # The whole sign-off run goes in the background with its own log, while the

@@ -27,7 +27,7 @@ outline, so a change of netlist moves the field without editing the script.
 The figures below are those of the netlist used in runs 12 to 14 of the
 run table.
 
-The placed layout of run 14 is shown below, as drawn by ``make picture``.
+The placed layout of run 27 is shown below, as drawn by ``make picture``.
 Macros are green and pins red. Registers of lane 0 are blue, those of lane 1
 orange and those of the pass-through east stage magenta. All other cells are
 grey.
