@@ -33,17 +33,17 @@ current layout. A whole sign-off run on it (`make signoff`, started at
 commit `add90cb`) had reported these checks when the session ended: lock,
 size, design, structure, equiv, bench, coverage, rtl, gatesim, crossings,
 mutants, placement, grid, LVS, DRC (194 of 968 windows), power, macros,
-parasitics, corners, electrical and slack pass on every item of the
-design (the last six are marked FAIL in that run only because the pending
-list that it read at its start still held rows for them, which are now
-removed); IR fails (below). Slack is
-met in both modes at every corner: functional setup +41.4 ps at the slow
-corner, hold +8.0 ps at the fast one, scan-mode hold +8.0 ps. Clocks, sdc,
-constrained, exceptions, routing, goals and record had not reported (their
-rows stand in signoff/pending). The project's own checks pass on run 27:
-banned cells, scan shift of all 16 chains on the routed netlist, the
-four-state reset check, floorplan and final checks, and the clock report.
-Excerpts of the sign-off output are in runs/signoff-run27.txt.
+parasitics, corners, electrical, slack, clocks, sdc, constrained and
+exceptions pass on every item of the design (the last twelve are marked
+FAIL in that run only because the pending list that it read at its start
+still held rows for them, which are now removed); IR fails (below). Slack
+is met in both modes at every corner: functional setup +41.4 ps at the
+slow corner, hold +8.0 ps at the fast one, scan-mode hold +8.0 ps. Routing,
+goals and record had not reported (their rows stand in signoff/pending).
+The project's own checks pass on run 27: banned cells, scan shift of all
+16 chains on the routed netlist, the four-state reset check, floorplan and
+final checks, and the clock report. Excerpts of the sign-off output are in
+runs/signoff-run27.txt.
 
 Open items, each in signoff/pending:
 
@@ -53,9 +53,10 @@ Open items, each in signoff/pending:
   every other node drops at most 12.1 mV (1.92%). The tables need a grid of
   their own.
 * routing: the open router's checker, which sign-off's routing check runs,
-  reports 193 markers in five rule kinds on run 27 when run over the whole
-  die outside sign-off, where the layout tool's router and checker report
-  none; one traced Min Width marker is a router patch judged apart
+  reports markers on run 27 that the layout tool's router and checker do
+  not see: the check's tile reports held 155 west of x = 239.4 um when the
+  session ended, and the same checker over the whole die outside sign-off
+  reports 193 in five rule kinds; one traced Min Width marker is a router patch judged apart
   from the via enclosure that it overlaps (record of run 26, section 6).
 * overflow before detailed routing: the route stage starts from a global
   route that exceeds the adjusted capacity by 19 tracks (run 27), all on
