@@ -217,7 +217,7 @@ foreach inst $readout {
 }
 
 # Code tables stacked in the south-west, pins toward dispatch
-set y 0.0
+set y $table_y
 foreach inst $tables {
   place_at $inst $table_offset $y MY
   set y [snap_up [expr {$y + $table_height}] $row_height]

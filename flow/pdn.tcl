@@ -32,17 +32,30 @@ add_pdn_stripe -grid core -layer M5 -width $riser_width -spacing $riser_spacing 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5} -min_width_layers {M3 M4} -ongrid {M3 M4}
 
-# The memories' M4 supply bars join the M5 straps that cross them.
-define_pdn_grid -name memories -macro -cells $macro_masters -voltage_domains CORE \
+# The banks' M4 supply bars join the M5 risers that cross them.
+set bank_masters [lsearch -all -inline -exact -not $macro_masters $table_master]
+define_pdn_grid -name memories -macro -cells $bank_masters -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid memories -layers {M4 M5}
+
+# The code tables get M5 straps of their own, which the upper grid joins to
+# the M8 mesh like the core's risers. Their offset keeps the first strap
+# clear of the signal pins at either edge, however a table is turned.
+define_pdn_grid -name tables -macro -cells $table_master -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -starts_with POWER
+add_pdn_stripe -grid tables -layer M5 -width $riser_width \
+  -spacing [expr {$table_strap_pitch / 2 - $riser_width}] \
+  -pitch $table_strap_pitch -offset $table_strap_offset
+add_pdn_connect -grid tables -layers {M4 M5}
 
 pdngen
 
 # ---------------------------------------------------------------- M8 mesh and M9 straps
-# M8 runs along the rails. Each strap is centered on a rail of its own net
-# and kept narrower than the rail pitch, so it never covers a rail of the
-# other net. The upper layers are added to the built grid in a second pass,
+# M8 runs along the rails, each strap centered on a rail of its own net.
+# M8 and M9 carry only the supplies, so they are as wide as their spacing
+# rules allow at this pitch: in run 27 the drop spread over the narrow mesh
+# (0.3 um on M8, 1.6 um on M9) raised VSS above 2% along the south edge and
+# at the bank columns. The upper layers are added to the built grid in a second pass,
 # because the grid builder takes rails without a crossing layer directly
 # above them for unconnected channels.
 proc lowest_rail {net} {

@@ -51,6 +51,11 @@ set field_vchannel     40.0
 set field_hchannel_min 35.0
 set spill_channel      15.0
 set table_offset       20.0
+# The tables stand clear of the south edge, between the first rows of VDD
+# and VSS bumps: standing on the edge in run 27, their 11 mA reached VSS
+# only from the bumps 45 um to the north, and the cells around them dropped
+# 27 mV on VSS.
+set table_y            19.44
 
 set macro_halo         2.16
 set macro_spacing      0.080
@@ -79,14 +84,24 @@ set pin_sides {
 # ---------------------------------------------------------------- power grid
 set rail_width     0.018
 set riser_width    0.120
-set strap_width    1.600
-set strap_spacing  3.400
-set mesh_width     0.300
+set strap_width    2.000
+set strap_spacing  3.000
+set mesh_width     0.800
 set mesh_rows      5
 set bump_pitch     50.0
 set bump_offset    25.0
 set bump_pad       16.0
 set source_step    4.0
+
+# The code tables draw about 5.5 mA each through a 6.08 um wide outline.
+# One M5 riser of each net crosses them, and its four single-cut stacks to
+# the M8 mesh (V5, V6 and V7 in series, about 28 ohm each) dropped 39 mV in
+# run 27. Their own M5 straps, a pair every half micron, give each net
+# twelve risers and about 36 stacks over every table (a pair every micron
+# still left 13.9 mV on VSS at the lower table in run 29).
+set table_master       fakeram_32x46
+set table_strap_pitch  0.500
+set table_strap_offset 0.440
 
 # Cuts between M8 and M9 closer than this break the kit's via spacing
 set top_cut_pitch  0.114
