@@ -132,8 +132,11 @@ edge. The field's column 3 stands back to back with the first evict buffer.
 
 The two readout buffers stand flush with the east edge from the south
 corner up, pins toward the core. The two code tables (fakeram_32x46, 6.08 x
-11.2 um) are stacked from the south edge 20 um from the west edge, pins
-toward the east, which leaves 20 um between them and bank 0.
+11.2 um) are stacked 20 um from the west edge, pins toward the east, which
+leaves 20 um between them and bank 0. They stand 19.44 um above the south
+core edge, between the first row of VDD bumps and the first row of VSS
+bumps, since on the edge their current reached VSS only from bumps 45 um to
+the north (section 6.2).
 
 Every gap between a macro and another macro or the core edge is either
 narrower than a site beyond 0.08 um or at least 14 um wide, because
@@ -163,8 +166,8 @@ Refill buffers 0 and 1         345.060    166.320    MY, R0
                                393.336
 Readout buffers 0 and 1        393.336    2.160      R0
                                           49.140
-Code tables 0 and 1            24.320     2.160      MY
-                                          13.500
+Code tables 0 and 1            24.320     21.600     MY
+                                          32.976
 =============================  =========  =========  ===========
 
 4 Placement
@@ -243,8 +246,9 @@ Layer  Direction   Width     Pitch                         Use
 M1     horizontal  0.018 um  0.27 um, alternating nets     rails
 M2     horizontal  0.018 um  0.27 um, alternating nets     rails, over M1
 M5     vertical    0.120 um  10.0 um per net, VSS midway   rails and memories to mesh
-M8     horizontal  0.300 um  2.70 um per net, VSS midway   mesh
-M9     vertical    1.600 um  10.0 um per net, VSS midway   straps, bump landing
+M5     vertical    0.120 um  0.5 um per net, VSS midway    over the code tables only
+M8     horizontal  0.800 um  2.70 um per net, VSS midway   mesh
+M9     vertical    2.000 um  10.0 um per net, VSS midway   straps, bump landing
 =====  ==========  ========  ============================  ============================
 
 Each M5 strap takes a via stack from every M2 rail of its net that it
@@ -264,9 +268,18 @@ tracks, and the global route overflowed along them (runs 14 to 17 of the
 run table). With the M5 straps the stacks that pass M6 are five times
 fewer.
 
-M8 runs parallel to the rails. Each M8 strap is centered on a rail of its
-own net and kept to 0.3 um, less than the 0.54 um between rails of one
-net.
+M8 runs parallel to the rails, each strap centered on a rail of its own
+net. M8 and M9 carry only the supplies and are as wide as the kit allows at
+their pitch: M9 at its maximum width of 2 um, and M8 at 0.8 um, whose
+0.55 um to the straps of the other net keeps the 0.5 um that the wide
+class of the spacing table asks. Layout run 27 had 0.3 um on M8 and 1.6 um
+on M9.
+
+The code tables draw 5.5 mA each inside their 6.08 um width. They have
+M5 straps of their own, a pair every 0.5 um, so that about 36 stacks of
+each net join a table's M4 supply bars to the M8 mesh; on run 27 a single
+riser of each net crossed a table and its four stacks dropped 38 mV
+(record of runs 28 to 30).
 
 6.2 Static drop
 ---------------
@@ -296,7 +309,11 @@ Total                                                                    8.6 mV
 ===================================  ==================================  ========
 
 The total is 1.4% of the supply. The figure is an estimate, and the
-sign-off IR analysis with the bump feed points is the measure.
+sign-off IR analysis with the bump feed points is the measure: on layout
+run 30 it found 11.1 mV (1.76%) on VDD, at a cell on the north edge, and
+11.8 mV (1.88%) on VSS, at the lower code table (record of runs 28 to 30).
+The model above leaves out the memories' own current, which the tables
+concentrate.
 
 6.3 Feed points
 ---------------

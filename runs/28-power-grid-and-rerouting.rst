@@ -1,0 +1,106 @@
+.. ===========================================================================
+.. 28-power-grid-and-rerouting.rst
+.. Runs 28 to 30, the power grid for the IR target and the router markers
+.. ===========================================================================
+
+=============================================================
+Runs 28 to 30: power grid for the IR target and router markers
+=============================================================
+
+1 Cause
+=======
+
+The whole sign-off run on layout run 27 failed IR on both nets at the code
+tables (runs/signoff-run27.txt)::
+
+   FAIL ir/VDD  39.4 mV (6.26%) at u_dispatch.g_table[0]  limit 12.6 mV (2%)
+   FAIL ir/VSS  41.3 mV (6.56%) at u_dispatch.g_table[0]  limit 12.6 mV (2%)
+
+Its voltage files, read in 20 um bins, showed two causes:
+
+* The tables draw 3.5 mW each (5.5 mA) inside 6.08 x 11.2 um. One 0.12 um
+  M5 riser of each net crossed a table, and it reached the M8 mesh only by
+  single-cut stacks (V5, V6 and V7 in series, about 28 ohm each), four of
+  them on VDD over a table: 7 ohm, 38 mV. The cells beside the tables
+  dropped 3 mV on VDD.
+* On VSS the cells around the tables dropped 18 to 27 mV as well. The
+  tables stood on the south core edge, and the VSS bumps nearest to them
+  sit 45 um to the north (the VDD rows are at y = 20.2 + 50k um, the VSS
+  rows 25 um higher), so their 11 mA crossed the narrow mesh (0.3 um M8,
+  1.6 um M9) from the north. VSS was also above 2% in small spots along the
+  south edge and at the bank columns (12.7 to 16.1 mV); VDD elsewhere
+  stayed at or below 12.1 mV.
+
+2 Fix and result
+================
+
+Each run was judged by sign-off's IR check alone (``signoff run --only ir``
+with an output folder of its own), which simulates the workload and
+extracts the layout again; each took about 25 minutes.
+
+=====  ==================================================  =========  =========
+Run    Change to the grid or floorplan                     VDD (mV)   VSS (mV)
+=====  ==================================================  =========  =========
+27     (reference)                                         39.4       41.3
+28     tables get M5 straps of their own, a pair every     18.4       36.2
+       1 um (18 stacks of each net over a table)
+29     28, and the tables stand 19.44 um above the core's  11.7       13.9
+       south edge, between the first VDD and VSS bump
+       rows; M8 mesh 0.8 um, M9 straps 2 um (their
+       maximum width)
+30     29, with a strap pair every 0.5 um over the tables  11.1       11.8
+=====  ==================================================  =========  =========
+
+The limit is 12.6 mV. In run 29 only the lower table missed, on VSS; in
+run 30 the worst VDD node is a cell at the north edge (299.6, 213.0 um)
+and the worst VSS node the lower table. The margin is under 1 mV on both
+nets.
+
+Run 30's M5 straps over the tables and the moved tables changed the
+placement. Its global route left 39 tracks of overflow against the
+adjusted capacity (15 in run 28, 32 in run 29, 19 in run 27), in the bank
+field at x = 126 and 230 um, which the route stage accepts up to 40.
+Detailed routing closed with no violation of the layout tool's own check.
+The flow's extraction after the ECO (slow setup, fast hold):
+
+=====  ==========  =========  ========
+Run    Setup (ps)  Hold (ps)  Overflow
+=====  ==========  =========  ========
+27     +37.0       +9.7       19
+28     +24.7       +10.4      15
+29     +21.8       +10.4      32
+30     +15.6       +10.0      39
+=====  ==========  =========  ========
+
+3 Router markers
+================
+
+The open router's checker, which sign-off's routing check runs, reported
+193 markers on run 27 over the whole die that the layout tool's router and
+checker do not report. Listed by position, they lie on straight lines
+across the die: y = 52.99, 65.97, 82.96, 99.96 and 116.96 um, and x =
+86.98, 116.96, 205.95 and 218.94 um, among others; the lines in y are
+17.0 um apart. These are seams between the router's regions. At y =
+116.96 um, 26 M5 patches of 24 x 13 nm above VIA56 enclosures are flagged
+as Min Width; at x = 86.98 um the M1 enclosures of VIA12 at clock-net pins
+are flagged for spacing.
+
+What was tried:
+
+* The 130 nets named by the markers were ripped up and routed again by the
+  layout tool (incremental global and detailed route, 12 s). The checker
+  then reported 72 markers, on the same seams; 49 of the 51 nets named are
+  nets that had been rerouted.
+* The layout tool's ``finish_route``, given the 193 markers in the
+  database, found none with its own checker and changed nothing.
+* The open router's incremental detailed route on the routed wires, with
+  guides made from the wires' own global routing cells, stopped in its
+  first iteration at pins that it found no access point for (26 pins,
+  then 41 others in a second try with the first ones' nets ripped up).
+* The open router's full route of run 30, each net inside the global
+  routing cells of its old wires: pin access took 11 minutes and the first
+  iteration 30.6 minutes (12 threads, 19.7 GB) and left 68,100
+  violations; the second stood at 57,188 after 30% when it was stopped,
+  since it could not end in time for a whole sign-off run in the session.
+
+The markers stay open (signoff/pending, routing).
