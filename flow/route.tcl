@@ -14,6 +14,19 @@ foreach {layer adjustment} $route_layer_adjustments {
 }
 set dir [stage_dir route]
 
+# ---------------------------------------------------------------- V7 enclosure
+# The grid builder gives its V7 arrays no M7 enclosure (the kit's via rule
+# asks for none): the array's own M7 ends flush with its first and last
+# cut. With the 0.8 um M8 mesh the arrays hold up to ten cuts, and sign-off's
+# DRC on layout run 30 flagged end cuts of 21 arrays in its sample of
+# windows (V7.M7.EN.1, 11 nm on two opposite sides). Each array gets an M7
+# pad of its own width that runs 11 nm past both end cuts. The pads are
+# added here and not with the grid, because any change of the grid's
+# database draws the placement anew (run 31: 62 tracks of overflow).
+foreach net [list $supply_power $supply_ground] {
+  puts "route: [pad_via_arrays $net M7 $v7_enclosure] M7 pads under the V7 arrays of $net"
+}
+
 # ---------------------------------------------------------------- global route
 # The guides are made again from the repaired placement. Detailed routing
 # starts only from a map without overflow, unless a run names the overflow

@@ -105,6 +105,8 @@ set table_strap_offset 0.440
 
 # Cuts between M8 and M9 closer than this break the kit's via spacing
 set top_cut_pitch  0.114
+# M7 beyond the end cuts of each V7 array (V7.M7.EN.1)
+set v7_enclosure   0.011
 
 # ---------------------------------------------------------------- placement
 set place_density  0.60
@@ -412,6 +414,38 @@ proc extract_wires {dir} {
   foreach corner {slow fast} {
     read_spef -corner $corner $dir/$::design_name.spef
   }
+}
+
+# M7 pads under the V7 arrays of a supply net, each of its array's width
+# and running MARGIN past the end cuts (see route.tcl)
+proc pad_via_arrays {net lower margin} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $lower]
+  set grow  [expr {round($margin * [$block getDbUnitsPerMicron])}]
+  set count 0
+  foreach swire [[$block findNet $net] getSWires] {
+    set pads {}
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [set via [$box getBlockVia]] eq "NULL"} {
+        continue
+      }
+      if {[[$via getBottomLayer] getName] ne $lower} {
+        continue
+      }
+      lassign [$box getViaXY] x y
+      foreach shape [$via getBoxes] {
+        if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq $lower} {
+          lappend pads [list [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin] - $grow}] \
+                             [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax] + $grow}]]
+        }
+      }
+    }
+    foreach pad $pads {
+      odb::dbSBox_create $swire $layer {*}$pad STRIPE
+      incr count
+    }
+  }
+  return $count
 }
 
 # Tracks of overflow in a congestion report of the global router
