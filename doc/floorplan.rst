@@ -279,7 +279,7 @@ The code tables draw 5.5 mA each inside their 6.08 um width. They have
 M5 straps of their own, a pair every 0.5 um, so that about 36 stacks of
 each net join a table's M4 supply bars to the M8 mesh; on run 27 a single
 riser of each net crossed a table and its four stacks dropped 38 mV
-(record of runs 28 to 30).
+(record of runs 28 to 32).
 
 6.2 Static drop
 ---------------
@@ -311,7 +311,7 @@ Total                                                                    8.6 mV
 The total is 1.4% of the supply. The figure is an estimate, and the
 sign-off IR analysis with the bump feed points is the measure: on layout
 run 30 it found 11.1 mV (1.76%) on VDD, at a cell on the north edge, and
-11.8 mV (1.88%) on VSS, at the lower code table (record of runs 28 to 30).
+11.8 mV (1.88%) on VSS, at the lower code table (record of runs 28 to 32).
 The model above leaves out the memories' own current, which the tables
 concentrate.
 

@@ -1,11 +1,11 @@
 .. ===========================================================================
 .. 28-power-grid-and-rerouting.rst
-.. Runs 28 to 30, the power grid for the IR target and the router markers
+.. Runs 28 to 32, the power grid for the IR target and the router markers
 .. ===========================================================================
 
-=============================================================
-Runs 28 to 30: power grid for the IR target and router markers
-=============================================================
+==============================================================
+Runs 28 to 32: power grid for the IR target and router markers
+==============================================================
 
 1 Cause
 =======
@@ -103,4 +103,42 @@ What was tried:
   violations; the second stood at 57,188 after 30% when it was stopped,
   since it could not end in time for a whole sign-off run in the session.
 
+* On run 30, the open router's checker over the whole die found 157
+  markers on 94 nets. Rounds of ripping up the flagged nets and routing
+  them again in the layout tool, each followed by the same check, left
+  73, 60, 58 and 60 markers; the rest stay on the same seams and at the
+  same pins (M1 spacing at VIA12 enclosures on flop clock pins in a column
+  at x = 86.98 um, end-of-line keep-outs on M2 and M3 at y = 52.99 um).
+* Vias kept inside the M1 pins (``-via_in_pin_bottom_layer M1
+  -via_in_pin_top_layer M1`` on both detailed routes) gave a DEF identical
+  to run 30's.
+
 The markers stay open (signoff/pending, routing).
+
+4 V7 enclosure in the wider mesh (runs 31 and 32)
+=================================================
+
+The whole sign-off run on layout run 30 failed DRC on one rule in its
+sample of 194 of the die's 968 windows::
+
+   FAIL drc  rule/V7.M7.EN.1: 21 of 'Min. enclosure of V7 by M7 on at least
+             two opposite sides : 11nm' at (216.78, 88.08), (206.74, 88.08),
+             (196.75, 88.08) and 18 more; stock blocks have none
+
+Each flagged cut is the first or last cut of a V7 array in a stack from an
+M5 riser to the M8 mesh. The grid builder makes these arrays by the kit's
+via rule, which asks for no M7 enclosure, so the array's own M7 ends flush
+with its end cuts; with the 0.8 um mesh the arrays hold up to ten cuts
+(four on run 27's 0.3 um mesh). Each array now gets an M7 pad of its own
+width that runs 11 nm past both end cuts.
+
+Run 31 added the pads with the grid. Any change of the grid's database
+draws the placement anew, and run 31's global route left 62 tracks of
+overflow, over the 40 that the route stage accepted, at the west pin
+edge of bank column 1. Run 32 adds the pads in the route stage instead,
+so that its placement, tree and global-route stage are those of run 30.
+The pads take a little M7 capacity from the global router: 46 tracks of
+overflow against 39, all on edges with free tracks; detailed routing
+closed with no violation of the layout tool's check, and the route stage
+now accepts up to 60. After the ECO: setup +18.1 ps at the slow corner,
+hold +9.9 ps at the fast one (+9.5 ps in the scan mode).

@@ -92,6 +92,18 @@ Run   Change                  Netlist       Stage   WNS (ps)   TNS (ns)   Hold  
 27                                          groute  +74.2      0          +11.0   --        --    43,090
 27                                          route   +75.2      0          +2.6    19        0     43,090
 27                                          eco     +37.0      0          +9.7    --        0     43,233
+28    memory table straps     cd9d0ac507cd  route   --         --         --      15        0     --
+28                                          eco     +24.7      0          +10.4   --        0     43,119
+29    tables lifted, wide     cd9d0ac507cd  route   +23.0      0          +7.3    32        0     43,073
+      M8 and M9
+29                                          eco     +21.8      0          +10.4   --        0     43,243
+30    table straps 0.5 um     cd9d0ac507cd  place   +24.7      0          +17.5   --        --    42,023
+30                                          groute  +11.6      0          +11.2   --        --    43,056
+30                                          route   +11.7      0          +5.6    39        0     43,056
+30                                          eco     +15.6      0          +10.0   --        0     43,258
+31    V7 pads with the grid   cd9d0ac507cd  route   failed     --         --      62        --    --
+32    V7 pads before routing  cd9d0ac507cd  route   +19.9      0          +4.9    46        0     43,056
+32                                          eco     +18.1      0          +9.9    --        0     43,259
 ====  ======================  ============  ======  =========  =========  ======  ========  ====  ======
 
 From run 23 on the 92 scan crossings are bounded by the constraints and
@@ -129,7 +141,20 @@ buffers above the slew target after the tree and on the routed wires, which
 brought the port registers of clk from 47.1 to 29.8 ps of the mean at the
 slow corner. The route rows from run 24 on are timed on extracted wires.
 Overflow before routing is against the adjusted capacity; no edge of runs
-25 to 27 was short of tracks.
+25 to 32 was short of tracks.
+
+Run 31 stopped at the overflow check of the route stage, then set at 40
+tracks. Run 32 has the placement, tree and global-route stage of run 30
+(same DEF) and adds M7 pads under the grid's V7 arrays before routing
+(record of runs 28 to 32, section 4).
+
+Runs 28 to 30 change the power grid and the code tables' position for the
+IR target (record of runs 28 to 32); the netlist and the rest of the flow
+are those of run 27. Sign-off's IR check alone read 18.4 and 36.2 mV (VDD,
+VSS) on run 28, 11.7 and 13.9 mV on run 29 and 11.1 and 11.8 mV on run 30,
+against 12.6 mV. DRC in this table is the layout tool's own count; the
+open router's checker, which sign-off's routing check runs, counts markers
+that this tool does not (same record, section 3).
 
 2 Records
 ==========
@@ -156,4 +181,7 @@ Run   Record                                           Decision
                                                        memory taps fed from their own clock
 26    Scan-mode hold, lockup crossing, memory taps     scan-mode hold repair, tap trim; the
                                                        overflow before routing stays open
+28    Power grid for the IR target, router markers,    own M5 straps over the code tables, tables
+      V7 enclosure                                     between the bump rows, wider M8 and M9, M7
+                                                       pads under V7 arrays; the markers stay open
 ====  ===============================================  ===============================================
