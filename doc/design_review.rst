@@ -94,17 +94,18 @@ the top-level testbench (``+test=NAME``).
        need and takes it from the address path.
      - Banks clocked with the registers around them. Bank grants are decided
        a cycle ahead and registered.
-     - Clock report of layout run 27 (every memory within 6 ps of the
+     - Clock report of layout run 30 (every memory within 7.9 ps of the
        registers around it, ``make clock-report``), and the sign-off
-       slack check on run 27 (runs/signoff.rst)
+       slack check on run 30 (runs/signoff.rst)
    * - R10
      - medium
      - A grid fed only at the ends of its M9 straps drops about 1.8% at the
        centre before any via stack.
      - Feed from the bump array on M9, one bump of each net every 50 um, as
        the IR sources. Grid sized for about 110 mW of SRAM power.
-     - Sign-off IR check on layout run 27 with the bump array as the
-       sources (runs/signoff.rst)
+     - Sign-off IR check on layout run 30 with the bump array as the
+       sources (runs/signoff.rst: VDD 1.76%, VSS 1.88%), and the same
+       check alone on run 32 (record of runs 28 to 32)
    * - R11
      - medium
      - Over a bank column only M6 runs east to west, and the buses need 77 to
@@ -113,15 +114,15 @@ the top-level testbench (``+test=NAME``).
        buses, block data and pass-through. M6 over the banks is kept for the
        lane buses.
      - Global-route overflow of runs 04 and 09 (records), and the overflow
-       left at the west pin edge of bank column 1 in runs 25 to 27
-       (record of run 26)
+       left at the west pin edge of bank column 1 in runs 25 to 32
+       (record of run 26; record of runs 28 to 32)
    * - R12
      - medium
      - Sign-off adds the SRAM power figures on top of the power that each
        macro view states.
      - The figures stay as added power, so the analysis never carries less
        than the specification's SRAM power, and the grid is sized for it.
-     - Sign-off power and IR checks on layout run 27 (runs/signoff.rst)
+     - Sign-off power and IR checks on layout run 30 (runs/signoff.rst)
    * - F1
      - high
      - A stripe evicted after half its columns and refilled into another slot

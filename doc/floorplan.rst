@@ -27,7 +27,7 @@ outline, so a change of netlist moves the field without editing the script.
 The figures below are those of the netlist used in runs 12 to 14 of the
 run table.
 
-The placed layout of run 27 is shown below, as drawn by ``make picture``.
+The placed layout of runs 30 and 32 is shown below, as drawn by ``make picture``.
 Macros are green and pins red. Registers of lane 0 are blue, those of lane 1
 orange and those of the pass-through east stage magenta. All other cells are
 grey.
@@ -257,7 +257,10 @@ and M4 are kept to the minimum width and set on the routing tracks, so each
 pad takes a single M4 track. Where an M5 strap crosses an M8 strap of its
 net, every 2.7 um, a stack of single-cut pads on M6 and M7 joins them. The
 memories' M4 supply bars join the M5 straps that cross them through V4
-alone. M8 meets M9 with vias at a cut pitch of 0.114 um, because closer
+alone. The V7 arrays of these stacks hold up to ten cuts under the 0.8 um
+M8 straps, and the grid builder gives them no M7 enclosure; before
+routing, each gets an M7 pad of its width that runs 11 nm past its end
+cuts (V7.M7.EN.1, record of runs 28 to 32, section 4). M8 meets M9 with vias at a cut pitch of 0.114 um, because closer
 cuts break the kit's spacing.
 
 The first grid took every rail straight up to M9. Its stacks stood every
