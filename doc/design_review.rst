@@ -94,18 +94,18 @@ the top-level testbench (``+test=NAME``).
        need and takes it from the address path.
      - Banks clocked with the registers around them. Bank grants are decided
        a cycle ahead and registered.
-     - Clock report of layout run 30 (every memory within 7.9 ps of the
+     - Clock report of layout run 32 (every memory within 7.7 ps of the
        registers around it, ``make clock-report``), and the sign-off
-       slack check on run 30 (runs/signoff.rst)
+       slack check of the whole run on run 32 (runs/signoff.rst)
    * - R10
      - medium
      - A grid fed only at the ends of its M9 straps drops about 1.8% at the
        centre before any via stack.
      - Feed from the bump array on M9, one bump of each net every 50 um, as
        the IR sources. Grid sized for about 110 mW of SRAM power.
-     - Sign-off IR check on layout run 30 with the bump array as the
-       sources (runs/signoff.rst: VDD 1.76%, VSS 1.88%), and the same
-       check alone on run 32 (record of runs 28 to 32)
+     - Sign-off IR check of the whole run on layout run 32 with the bump
+       array as the sources (VDD 1.76%, VSS 1.88%; runs/signoff.rst and
+       runs/signoff-run32.txt)
    * - R11
      - medium
      - Over a bank column only M6 runs east to west, and the buses need 77 to
@@ -122,7 +122,8 @@ the top-level testbench (``+test=NAME``).
        macro view states.
      - The figures stay as added power, so the analysis never carries less
        than the specification's SRAM power, and the grid is sized for it.
-     - Sign-off power and IR checks on layout run 30 (runs/signoff.rst)
+     - Sign-off power and IR checks of the whole run on layout run 32
+       (runs/signoff.rst)
    * - F1
      - high
      - A stripe evicted after half its columns and refilled into another slot

@@ -313,8 +313,9 @@ Total                                                                    8.6 mV
 
 The total is 1.4% of the supply. The figure is an estimate, and the
 sign-off IR analysis with the bump feed points is the measure: on layout
-run 30 it found 11.1 mV (1.76%) on VDD, at a cell on the north edge, and
-11.8 mV (1.88%) on VSS, at the lower code table (record of runs 28 to 32).
+runs 30 and 32 it found 11.1 mV (1.76%) on VDD, at a cell on the north
+edge, and 11.8 mV (1.88%) on VSS, at the lower code table (record of runs
+28 to 32; whole sign-off run of run 32).
 The model above leaves out the memories' own current, which the tables
 concentrate.
 

@@ -113,7 +113,8 @@ What was tried:
   -via_in_pin_top_layer M1`` on both detailed routes) gave a DEF identical
   to run 30's.
 
-The markers stay open (signoff/pending, routing).
+The markers stayed open (signoff/pending, routing) until the whole
+sign-off run on run 32 (section 5).
 
 4 V7 enclosure in the wider mesh (runs 31 and 32)
 =================================================
@@ -142,3 +143,37 @@ overflow against 39, all on edges with free tracks; detailed routing
 closed with no violation of the layout tool's check, and the route stage
 now accepts up to 60. After the ECO: setup +18.1 ps at the slow corner,
 hold +9.9 ps at the fast one (+9.5 ps in the scan mode).
+
+5 Whole sign-off run on run 32
+==============================
+
+``make signoff SIGNOFF_FLAGS='--record -j 8'`` ran on run 32, rebuilt from
+a clean build folder at commit ``af1448f`` (the stage hashes and the ECO
+slacks equal those of the earlier build of run 32), from 12:32 to 14:54
+UTC on 2026-12-21. It ended::
+
+   SIGNOFF PASS xdp_encoder: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+Against run 30 (section 4 and runs/signoff-run30.txt):
+
+=========================  ===============  ===============
+Item                       Run 30           Run 32
+=========================  ===============  ===============
+DRC, 194 windows           V7.M7.EN.1: 21   pass
+Setup, slow, functional    +35.5 ps         +39.7 ps
+Hold, fast, both modes     +9.3 ps          +9.2 ps
+Port skew, clk, slow       19.9 ps          20.8 ps
+IR, VDD and VSS            1.76%, 1.88%     1.76%, 1.88%
+Power, workload, slow      130.9 mW         130.9 mW
+Routing rules, opens,      0, 0, 0          0, 0, 0
+shorts
+=========================  ===============  ===============
+
+The routing check ran the open router's checker on two tilings of the
+die, each in five strips. The first found the 194 markers of section 3
+(43, 36, 86, 24 and 5), the second 62 (6, 15, 36, 0 and 5), and no marker
+of the one overlaps a marker of the other on the same layer (compared from
+the check's strip reports). The check passed with 0 violations. The
+markers of section 3 are therefore seams of the checker's tiles, as the
+record supposed, and they move with the tiling.

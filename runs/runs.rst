@@ -146,7 +146,8 @@ Overflow before routing is against the adjusted capacity; no edge of runs
 Run 31 stopped at the overflow check of the route stage, then set at 40
 tracks. Run 32 has the placement, tree and global-route stage of run 30
 (same DEF) and adds M7 pads under the grid's V7 arrays before routing
-(record of runs 28 to 32, section 4).
+(record of runs 28 to 32, section 4). Its whole sign-off run ended SIGNOFF
+PASS (same record, section 5; runs/signoff-run32.txt).
 
 Runs 28 to 30 change the power grid and the code tables' position for the
 IR target (record of runs 28 to 32); the netlist and the rest of the flow
@@ -182,6 +183,7 @@ Run   Record                                           Decision
 26    Scan-mode hold, lockup crossing, memory taps     scan-mode hold repair, tap trim; the
                                                        overflow before routing stays open
 28    Power grid for the IR target, router markers,    own M5 straps over the code tables, tables
-      V7 enclosure                                     between the bump rows, wider M8 and M9, M7
-                                                       pads under V7 arrays; the markers stay open
+      V7 enclosure, whole sign-off of run 32           between the bump rows, wider M8 and M9, M7
+                                                       pads under V7 arrays; run 32 signed off
+                                                       (SIGNOFF PASS)
 ====  ===============================================  ===============================================
