@@ -38,6 +38,7 @@
       "+test=workload",
       "+test=mixed",
       "+test=evict_bg",
+      "+test=refill_bg",
       "+test=two_stripes",
       "+test=backpressure",
       "+test=spill_errors",

@@ -1384,6 +1384,78 @@ module xdp_tb;
     wind_down();
   endtask
 
+  // ---------------------------------------------------------------- refill_bg
+  // Refill of slot 2 under a full-rate weight-4 stream into slots 0 and 3.
+  // The refill's bank writes meet the lanes' reads and writes in every
+  // bank; the refill must end while the stream still runs, the stream must
+  // keep its rate, and all three stripes must close with the model's parity.
+  task automatic run_refill_bg();
+    stripe       r2;
+    stripe       s0;
+    stripe       s3;
+    int unsigned last;
+    int unsigned first;
+    int unsigned at_refill;
+    bit [27:0]   mask;
+    bit [39:0]   address2 = 40'h13_0010_0000;
+    int          used [3] = '{0, 2, 3};
+
+    write_profile(0, 37, 1);
+    write_profile(1, 90, 2);
+    write_table(0, TABLE_FULL_A, 6);
+    write_table(1, TABLE_FULL_B, 6);
+    // Memory answers each read burst after up to 40 cycles, so that the
+    // refill's requests come in bursts with gaps between them
+    axi_delay_max = 40;
+
+    // R2 gets three of its four columns and goes to memory
+    r2 = new_stripe("R2", 500, 1, 4, 4);
+    open_stripe(2, r2);
+    for (int d = 0; d < 3; d++)
+      last = send_column(r2, d);
+    wait_units(last, "R2 first columns");
+    settle();
+    evict_stripe(2, address2);
+    finish_evict(2, r2, address2, mask);
+
+    s0 = new_stripe("S0", 501, 0, 6, 4);
+    s3 = new_stripe("S3", 502, 1, 6, 4);
+    open_stripe(0, s0);
+    open_stripe(3, s3);
+    settle();
+
+    measure_blocks = 1'b1;
+    for (int d = 0; d < 6; d++) begin
+      last = send_column(s0, d);
+      if (d == 0)
+        first = last;
+      last = send_column(s3, 5 - d);
+    end
+    wait_started(first + 1, "second unit of the stream");
+    refill_stripe(2, r2, address2, mask);
+    finish_refill(2);
+    at_refill = units_completed;
+    note($sformatf("refill under a stream: refill done with %0d of %0d units sent", at_refill, last));
+    if (at_refill >= last)
+      fail($sformatf("refill under a stream: the refill ended after the stream (%0d of %0d units sent), so the two did not overlap",
+                     at_refill, last));
+    wait_units(last, "stream end");
+    measure_blocks = 1'b0;
+    check_full_rate("stream under refill");
+
+    // R2 gets its last column after the refill
+    last = send_column(r2, 3);
+    wait_units(last, "R2 last column");
+    settle();
+    foreach (used[i])
+      check_mask_and_written(used[i], slot_stripe[used[i]].name);
+    foreach (used[i])
+      close_stripe(used[i]);
+    foreach (used[i])
+      finish_close(used[i]);
+    wind_down();
+  endtask
+
   // ---------------------------------------------------------------- two_stripes
   // Three stripes back to back in slot 0. The second touches only units 0
   // and 2, so units 1 and 3 hold the first stripe's parity and must read as
@@ -2162,7 +2234,7 @@ module xdp_tb;
 
     start_up();
     started_up = 1'b1;
-    if (!(test_name inside {"workload", "mixed", "evict_bg", "two_stripes", "backpressure", "spill_errors", "errors", "mask_roundtrip", "reset_core", "reset_fw", "queues"}))
+    if (!(test_name inside {"workload", "mixed", "evict_bg", "two_stripes", "backpressure", "spill_errors", "errors", "mask_roundtrip", "reset_core", "reset_fw", "queues", "refill_bg"}))
       fail($sformatf("unknown test %s", test_name));
   end
 
@@ -2188,6 +2260,14 @@ module xdp_tb;
     wait (started_up);
     if (test_name == "evict_bg") begin
       run_evict_bg();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started_up);
+    if (test_name == "refill_bg") begin
+      run_refill_bg();
       finish_bench();
     end
   end
