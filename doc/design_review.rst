@@ -47,8 +47,8 @@ the top-level testbench (``+test=NAME``).
        because ``wr_ready`` is registered and stops ingress a cycle late.
      - Displacement only into an unreserved entry. The buffer has its own
        read, XOR and write-back path.
-     - ``evict_bg`` under contention, and the pending-buffer assertions.
-       No run displaces an update (see section 2)
+     - ``evict_bg`` and ``refill_bg`` under contention, and the
+       pending-buffer assertions. No run displaces an update (see section 2)
    * - R4
      - high
      - Accumulators are never cleared, so a second stripe in a slot starts
@@ -175,11 +175,66 @@ of waiting, but as built at most two background engines run at once (the
 close engine or the readout engine, and the spill engine), each presents a
 request at most every other cycle, and the lanes hold at most two of every
 four cycles of a bank. A probe outside the project measured a longest wait
-of two cycles and no displacement over all eleven runs. The path is kept as
-the specification's guard against a starved background engine, and its
+of two cycles and no displacement over all eleven runs of the first bench.
+The run ``refill_bg`` adds the refill engine's writes under a full-rate
+stream, and it does not displace either. The path is kept as the
+specification's guard against a starved background engine, and its
 correctness rests on the RTL assertions in ``xdp_pending`` and
-``xdp_parity_store``. Three surviving mutants of the sign-off mutant check
-lie in it.
+``xdp_parity_store`` and on the probe below.
+
+A second probe outside the project forced the escalation: it applied
+mutant 97 of the sign-off draw, under which the refill engine's wait count
+also runs while it has no request, so that the first request after a gap
+of 16 cycles escalates. ``refill_bg`` then displaced three lane reads, and
+passed: the pending buffer carried the three updates to the right
+accumulators. With a second mutant applied on top, the run failed for
+mutant 99 (an entry that is never marked valid: two closes never ended)
+and passed for mutants 5 and 98, which three displacements do not reach.
+The probe is not part of the project, so its result is evidence about the
+path and not a test of it.
+
+The mutant check's survivors and the reason each is not caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Reason
+   * - 5
+     - a bit of the pending buffer's write data of an entry without the
+       written bit
+     - in the displacement path, which no run reaches
+   * - 95
+     - the readout engine stays active after its last beat
+     - after the last beat the issue and read counts equal the job's end,
+       so no read starts, and only this job's last beat can end it again;
+       the next start sets the flag anyway. Reasoned, not proved: the
+       sign-off proof was undecided in its time
+   * - 96
+     - the close engine loads its fine shift in every cycle but the one
+       after start
+     - the shift differs from the design's only in the second cycle after
+       start, where it holds the previous job's; it is read only in the
+       cycle after a transfer, and the first transfer comes two cycles
+       after start at the earliest, so it is read three cycles after start,
+       when both have loaded the job's. Reasoned, not proved
+   * - 97
+     - the refill engine's wait count runs while it has no request
+     - changes only when displacements happen, and the pending buffer then
+       carries them correctly (probe above): the outputs are the same,
+       some cycles later
+   * - 98, 99
+     - the pending buffer's choice of a free entry, and an entry's valid
+       flag
+     - in the displacement path, which no run reaches
+   * - 104
+     - the spill engine loads its unit count in every cycle
+     - the count comes from the context of the job's slot, which changes
+       only at an accepted OPEN or REFILL of that slot; neither is accepted
+       before the slot's spill job has ended, and the next job loads the
+       count again. Reasoned, not proved
 
 The netlist runs from random and all-ones starts (R4) are part of the
 sign-off gate-level check, whose state is given in the sign-off record.
