@@ -51,6 +51,14 @@ run 32: banned cells (11 netlists and DEF files), scan shift of all 16
 chains on the routed netlist, the four-state reset check, the floorplan and
 final checks, and the clock report.
 
+After that run, commit `c909ad6` added the testbench run `refill_bg` (a
+refill under a full-rate stream). The RTL and the layout did not change.
+The checks that read the bench were run again on that commit without the
+rest (`signoff run --only lock,design,bench,coverage,gatesim,mutants,goals`,
+not a sign-off): all seven pass, with 16 of 16 bench runs, 24 of 24
+gate-level runs, coverage 95.8% of lines and 94.0% of branches and the
+same mutant figures (runs/signoff-refill-bg.txt).
+
 Open items (the first in signoff/pending):
 
 * overflow before detailed routing: the route stage starts from a global
@@ -63,8 +71,10 @@ Open items (the first in signoff/pending):
   path, which no run reaches; 95, 96 and 104 change nothing that any input
   sequence can show, by reasoning (the check's proof was undecided in its
   time); 97 makes the refill engine escalate, and the displaced updates are
-  then carried correctly. Control mutants stand exactly at the 70% limit, and group B's
-  write-back at exactly the 6-cycle limit.
+  then carried correctly. The reasons are given in the review's open
+  points (doc/design_review.rst, section 2). Control mutants stand
+  exactly at the 70% limit, and group B's write-back at exactly the
+  6-cycle limit.
 * the hand-off views (Liberty at SS, TT and FF, LEF abstract, `make views`)
   are built but not compared by sign-off (no `[[rebuilt]]` entry), and the
   Liberty leaves out the exceptions with -through or -to.
