@@ -85,9 +85,9 @@ at commit `af1448f`, unless another source is named.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 0.9375 ns | sign-off +39.7 ps in the functional mode; flow's extraction +18.1 ps | sign-off slack |
-| Hold at the fast corner | 0 | sign-off +9.2 ps in both modes; flow's extraction +9.9 ps | sign-off slack |
-| Firmware clock | 2.5 ns | met in both modes at every corner | sign-off slack |
+| Core clock, setup at the slow corner | 0.9375 ns | sign-off +39.7 ps in the functional mode (estimate); flow's extraction +18.1 ps | sign-off slack |
+| Hold at the fast corner | 0 | sign-off +9.2 ps in both modes (estimate); flow's extraction +9.9 ps | sign-off slack |
+| Firmware clock | 2.5 ns | met in both modes at every corner (estimate) | sign-off slack |
 | Sustained rate, weight-4 columns | 2.0 cycles per block | 2.0 | sign-off bench and goals |
 | Pass-through latency | constant, at most 4 | 3 on every beat | testbench check |
 | Update write-back | at most 6 cycles | 5 (units 0, 1), 6 (units 2, 3) | RTL assertion in the top |
@@ -96,8 +96,8 @@ at commit `af1448f`, unless another source is named.
 | Starting utilization | 46% | 45.9% (48.2% routed) | floorplan, `make check-final` |
 | Port registers near the mean clock arrival | 5% of the period (46.9 ps) | clk 20.8 ps (slow), fw_clk 4.8 ps | sign-off clocks |
 | Memory clocks near their registers (R9) | 20 ps | at most 7.7 ps | `make clock-report` |
-| Static IR drop | 2% on VDD and VSS | VDD 1.76% (11.1 mV), VSS 1.88% (11.8 mV) | sign-off IR |
-| Power | (reported) | 130.9 mW on the workload at the slow corner | sign-off power |
+| Static IR drop | 2% on VDD and VSS | VDD 1.76% (11.1 mV), VSS 1.88% (11.8 mV) (estimate) | sign-off IR |
+| Power | (reported) | 130.9 mW on the workload at the slow corner (estimate: 112.7 mW of it is the memories' added power) | sign-off power |
 | Scan | 16 chains within 10% | 16 chains of 973 to 974 flops, shift simulation passes on the routed netlist | `make check-final`, `make scan-shift` |
 | Banned cells | none | none in 11 netlists and DEF files | `make check-layout-cells` |
 | Routing | no violation | 0 rule violations, 0 opens, 0 shorts | sign-off routing |
@@ -105,8 +105,9 @@ at commit `af1448f`, unless another source is named.
 | Coverage | 90% lines and branches | 95.8% lines, 94.0% branches | sign-off coverage |
 | Mutants | 85% all, 70% control | 96.7% all, 70.0% control | sign-off mutants |
 
-Timing and power figures that rest on the fakeram macros are estimates,
-because their Liberty is typical only.
+Figures marked as estimates rest on the fakeram macros, whose Liberty is
+typical only: sign-off notes that paths touching them are estimates, and
+their power is what Liberty and the added macro power state.
 
 ## Build and test
 
