@@ -1637,6 +1637,19 @@ module xdp_tb;
 
     write_profile(0, 17, 1);
     write_profile(1, 201, 1);
+    // A read has no side effect: every register of the map that holds a
+    // value reads the same twice in a row
+    begin
+      bit [11:0] held [8] = '{ADDR_SPILL_LO, ADDR_SPILL_HI, ADDR_PROFILE0, ADDR_PROFILE0 + 12'h4,
+                              ADDR_TABLE_HI, ADDR_IRQ_ENABLE, slot_reg(2, SLOT_CFG), slot_reg(2, SLOT_MASK)};
+      bit [31:0] first_read;
+      foreach (held[i]) begin
+        reg_read(held[i], first_read);
+        expect_reg(held[i], first_read, $sformatf("second read of register %h", held[i]));
+      end
+      expect_reg(ADDR_PROFILE0, 32'h0000_0111, "PROFILE0 after two reads");
+      expect_reg(ADDR_PROFILE0 + 12'h4, 32'h0000_01c9, "PROFILE1 after two reads");
+    end
     write_table(0, TABLE_FULL_A, 4);
     write_table(1, TABLE_MIXED, 4);
     read_table_word(1, 2, word);
