@@ -1791,6 +1791,17 @@ module xdp_tb;
     command(OP_RELEASE, 3);
     expect_state(3, STATE_IDLE, "RELEASE");
 
+    // RELEASE of an open slot with no unit in flight is taken in whatever
+    // core cycle it lands: eight tries, each a firmware cycle later
+    for (int k = 0; k < 8; k++) begin
+      u = new_stripe($sformatf("R%0d", k), 710 + k, 0, 2, 2);
+      open_stripe(3, u);
+      expect_state(3, STATE_OPEN, $sformatf("OPEN before RELEASE, try %0d", k));
+      repeat (k) @(posedge fw_clk);
+      command(OP_RELEASE, 3);
+      expect_state(3, STATE_IDLE, $sformatf("RELEASE of an open slot with no unit in flight, try %0d", k));
+    end
+
     u = new_stripe("U2", 703, 0, 2, 2);
     open_stripe(3, u);
     expect_reg(slot_reg(3, SLOT_STATUS), STATE_OPEN, "OPEN clears damaged", 32'h2f7);
