@@ -236,5 +236,28 @@ The mutant check's survivors and the reason each is not caught:
        before the slot's spill job has ended, and the next job loads the
        count again. Reasoned, not proved
 
+A second draw of the mutant check (``--seed 2``, a review draw and not the
+sign-off's; runs/mutants-seed2.txt) left survivor 100, a PROFILE0 write
+decode inverted so that a read of the register writes it. The ``errors``
+run now reads every register that holds a value twice and checks that
+PROFILE0 and PROFILE1 keep their values, which catches it. That draw's
+other survivors are 4, 10, 21, 101 and 108 in the pending buffer, 24 (the
+close engine's wait count, like 97 above) and 104 (the spill engine's
+unit list, loaded in every cycle but at start: it differs from the
+design's only in the first cycle of a job, where the list can only step
+the bank reads within the first unit and no buffer read is made yet).
+It catches 26 of 30 over all modules, exactly its bar, and 17 of 20 in
+control logic.
+
+The read-back checks moved the cycle in which the ``errors`` run's one
+RELEASE of slot 3 lands, and mutant 29 of the sign-off draw (slot 3's
+count of open units with a bit flipped at its adder, so that the slot
+reads quiet only in every other cycle) then survived: it had been caught
+by the cycle that RELEASE landed in, not by a check aimed at it. The run
+now makes eight RELEASEs of an open slot with no unit in flight, each a
+firmware cycle later than the one before; a copy of the RTL with mutant 29
+applied fails three of them, and the sign-off draw is back to 29 of 30 and
+14 of 20 (runs/signoff-bench-rerun.txt).
+
 The netlist runs from random and all-ones starts (R4) are part of the
 sign-off gate-level check, whose state is given in the sign-off record.

@@ -177,3 +177,9 @@ of the one overlaps a marker of the other on the same layer (compared from
 the check's strip reports). The check passed with 0 violations. The
 markers of section 3 are therefore seams of the checker's tiles, as the
 record supposed, and they move with the tiling.
+
+A second sample of DRC windows was checked after the run, for review:
+``signoff run signoff/xdp_encoder.toml --only drc,mutants --seed 2`` on
+the same build passed DRC on another draw of 194 of the 968 windows
+(97,969 markers in the ten rules that stock blocks break too, not
+judged). Its mutant draw is given in runs/mutants-seed2.txt.

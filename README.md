@@ -51,13 +51,20 @@ run 32: banned cells (11 netlists and DEF files), scan shift of all 16
 chains on the routed netlist, the four-state reset check, the floorplan and
 final checks, and the clock report.
 
-After that run, commit `c909ad6` added the testbench run `refill_bg` (a
-refill under a full-rate stream). The RTL and the layout did not change.
-The checks that read the bench were run again on that commit without the
-rest (`signoff run --only lock,design,bench,coverage,gatesim,mutants,goals`,
-not a sign-off): all seven pass, with 16 of 16 bench runs, 24 of 24
-gate-level runs, coverage 95.8% of lines and 94.0% of branches and the
-same mutant figures (runs/signoff-refill-bg.txt).
+After that run the testbench changed, and the RTL and the layout did not:
+the run `refill_bg` (a refill under a full-rate stream, commit `dbf7f46`),
+read-back checks in the `errors` run (`5ca84ac`), which caught a survivor
+of a second mutant draw, and eight RELEASE tries in the same run
+(`cc4bdf5`), which catch mutant 29 by aim and no longer by the cycle in
+which a command lands. The checks that read the bench were run again on
+`cc4bdf5` without the rest (`signoff run --only
+lock,design,bench,coverage,gatesim,mutants,goals`, not a sign-off): all
+seven pass, with 16 of 16 bench runs, 24 of 24 gate-level runs, coverage
+95.8% of lines and 94.0% of branches and the sign-off draw's mutant
+figures (runs/signoff-bench-rerun.txt). For review, DRC and the mutant
+check were also run with `--seed 2`: DRC passes on another 194 windows,
+and the second draw catches 26 of 30 mutants (its bar) and 17 of 20 in
+control logic (runs/mutants-seed2.txt).
 
 Open items (the first in signoff/pending):
 
@@ -73,8 +80,10 @@ Open items (the first in signoff/pending):
   time); 97 makes the refill engine escalate, and the displaced updates are
   then carried correctly. The reasons are given in the review's open
   points (doc/design_review.rst, section 2). Control mutants stand
-  exactly at the 70% limit, and group B's write-back at exactly the
-  6-cycle limit.
+  exactly at the 70% limit in the sign-off draw, and the second draw
+  (`--seed 2`) catches exactly its bar of 26 of 30 over all modules, its
+  four survivors there all in the escalation and displacement path. Group B's write-back
+  lands at exactly the 6-cycle limit.
 * the hand-off views (Liberty at SS, TT and FF, LEF abstract, `make views`)
   are built but not compared by sign-off (no `[[rebuilt]]` entry), and the
   Liberty leaves out the exceptions with -through or -to.
