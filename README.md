@@ -82,8 +82,8 @@ Open items (the first in signoff/pending):
   points (doc/design_review.rst, section 2). Control mutants stand
   exactly at the 70% limit in the sign-off draw, and the second draw
   (`--seed 2`) catches exactly its bar of 26 of 30 over all modules, its
-  four survivors there all in the escalation and displacement path. Group B's write-back
-  lands at exactly the 6-cycle limit.
+  four survivors there all in the escalation and displacement path.
+  Group B's write-back lands at exactly the 6-cycle limit.
 * the hand-off views (Liberty at SS, TT and FF, LEF abstract, `make views`)
   are built but not compared by sign-off (no `[[rebuilt]]` entry), and the
   Liberty leaves out the exceptions with -through or -to.
