@@ -103,3 +103,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cycles_per_block"
 max    = 2.0
+
+# ---------------------------------------------------------------- outline
+# 46% starting utilization of the frozen netlist: die 430.92 x 215.46 um
+[[goal]]
+figure = "die_area_um2"
+max    = 92900
