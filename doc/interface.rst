@@ -186,6 +186,8 @@ Address  Name             Access  Description
 0x01C    SPILL_ADDR_HI    RW      Spill address bits 39:32 in bits 7:0
 0x020    PROFILE0         RW      Profile 0 parity structure
 0x024    PROFILE1         RW      Profile 1 parity structure
+0x028    WAIT_LIMIT       RW      Background wait limit of the bank arbiters
+0x02C    DISPLACE_COUNT   RW      Updates moved to the pending buffer
 0x030    TABLE_DATA_LO    RW      Table word bits 31:0
 0x034    TABLE_DATA_HI    RW      Table word bits 45:32 in bits 13:0
 0x038    TABLE_CTRL       WO      Table write or read, reads as zero
@@ -343,6 +345,35 @@ Bits   Field            Set when
 6      close_refused    CLOSE was refused because of the mask or damage
 31:7   reserved
 =====  ===============  ======================================================
+
+3.8 WAIT_LIMIT and DISPLACE_COUNT
+---------------------------------
+
+WAIT_LIMIT sets how many cycles a background request (close, readout,
+eviction or refill) waits for a free cycle of its bank before it may take a
+lane read's cycle (section 6). DISPLACE_COUNT counts the updates that such
+grants have moved to the pending buffer.
+
+==============  =====  ========  ==========================================
+Register        Bits   Field     Description
+==============  =====  ========  ==========================================
+WAIT_LIMIT      4:0    limit     1 to 16 cycles, reset value 16
+WAIT_LIMIT      31:5   reserved
+DISPLACE_COUNT  15:0   count     Displaced updates since reset or the last
+                                 write, held at 0xFFFF
+DISPLACE_COUNT  31:16  reserved
+==============  =====  ========  ==========================================
+
+A write of 1 to 16 to WAIT_LIMIT takes effect from the next cycle, also for
+requests that are already waiting. A write of 0 or of 17 to 31 leaves the
+register unchanged. A write of any value to DISPLACE_COUNT clears it.
+
+The throughput of the write stream holds at every limit, because a
+displacement is granted only while a pending entry is free. A lower limit
+serves readout, eviction and refill sooner, at the cost of one more bank read
+and write for each displaced update, made by the pending buffer in a later
+free cycle pair, and of a slot that becomes quiet only once its pending
+entries are written back.
 
 4 Commands and slot states
 ==========================

@@ -60,6 +60,26 @@ package xdp_model_pkg;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Bank arbitration registers
+  // --------------------------------------------------------------------------
+
+  localparam int WAIT_LIMIT_RESET = 16;
+
+  // A write of 1 to 16 in bits 4:0 sets the limit, any other leaves it
+  function automatic int wait_limit_after_write(int limit, bit [31:0] wdata);
+    if (wdata[4:0] >= 1 && wdata[4:0] <= 16)
+      return int'(wdata[4:0]);
+    return limit;
+  endfunction
+
+  // DISPLACE_COUNT stops at the top of its 16 bits
+  function automatic int displace_count_after(int count, int displaced);
+    if (count + displaced > 16'hffff)
+      return 16'hffff;
+    return count + displaced;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Unit data
   // --------------------------------------------------------------------------
 
