@@ -147,6 +147,8 @@ module xdp_encoder #(
   logic [3:0][3:0]     slot_written;
   logic [1:0][7:0]     profile_b;
   logic [1:0][1:0]     profile_x;
+  logic [4:0]          bg_wait_limit;
+  logic [1:0]          displaced;
 
   logic                unit_start;
   logic [1:0]          unit_slot;
@@ -212,6 +214,8 @@ module xdp_encoder #(
     .slot_written       (slot_written),
     .profile_b          (profile_b),
     .profile_x          (profile_x),
+    .bg_wait_limit      (bg_wait_limit),
+    .displaced          (displaced),
     .unit_start         (unit_start),
     .unit_slot          (unit_slot),
     .unit_column        (unit_column),
@@ -510,6 +514,7 @@ module xdp_encoder #(
     .clk                 (clk),
     .reset               (reset),
     .scan_en             (scan_en),
+    .wait_limit          (bg_wait_limit),
     .lane_read_claim     (lane_read_claim),
     .lane_read_bank      (lane_read_bank),
     .lane_read_row       (lane_read_row),
@@ -522,6 +527,7 @@ module xdp_encoder #(
     .lane_write_data     (lane_write_data),
     .pending_free        (pending_free),
     .pending_reserve     (pending_reserve),
+    .displaced           (displaced),
     .pending_read_req    (pending_read_req),
     .pending_read_bank   (pending_read_bank),
     .pending_read_row    (pending_read_row),

@@ -8,6 +8,10 @@ module xdp_parity_store (
   input  logic                reset,
   input  logic                scan_en,
 
+  // cycles a background request waits before it may take a lane read cycle,
+  // 1 to 16, from the register map
+  input  logic [4:0]          wait_limit,
+
   // lane reads, claimed a cycle ahead
   input  logic [1:0]          lane_read_claim,
   input  logic [1:0][2:0]     lane_read_bank,
@@ -25,6 +29,7 @@ module xdp_parity_store (
   // pending buffer
   input  logic [2:0]          pending_free,
   output logic [1:0]          pending_reserve,
+  output logic [1:0]          displaced,
   input  logic                pending_read_req,
   input  logic [2:0]          pending_read_bank,
   input  logic [7:0]          pending_read_row,
@@ -89,9 +94,6 @@ module xdp_parity_store (
   localparam logic [1:0] FROM_CLOSE   = 2'd2;
   localparam logic [1:0] FROM_REFILL  = 2'd3;
 
-  // A request waiting this long may take a lane read cycle
-  localparam int ESCALATE_WAIT = 16;
-
   logic [3:0]            client_req;
   logic [3:0]            client_live;
   logic [3:0][2:0]       client_bank;
@@ -123,19 +125,35 @@ module xdp_parity_store (
 
   logic [3:0]            escalated;
 
+  // A request that has waited wait_limit cycles may take a lane read cycle.
+  // The count stops there; escalated is registered so that the limit, which
+  // firmware may change at any time, does not reach the grant decision.
   for (genvar client = 0; client < 4; client++) begin : g_wait
     logic [4:0] wait_count;
+    logic [4:0] wait_next;
+    logic       escalated_q;
 
-    always_ff @(posedge clk) begin
-      if (reset)
-        wait_count <= '0;
-      else if (!client_live[client] || client_grant[client])
-        wait_count <= '0;
+    always_comb begin
+      if (!client_live[client] || client_grant[client])
+        wait_next = '0;
       else if (!escalated[client])
-        wait_count <= wait_count + 1'b1;
+        wait_next = wait_count + 1'b1;
+      else
+        wait_next = wait_count;
     end
 
-    assign escalated[client] = (wait_count == 5'(ESCALATE_WAIT));
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        wait_count  <= '0;
+        escalated_q <= 1'b0;
+      end
+      else begin
+        wait_count  <= wait_next;
+        escalated_q <= (wait_next >= wait_limit);
+      end
+    end
+
+    assign escalated[client] = escalated_q;
   end
 
   // ==========================================================================
@@ -161,6 +179,14 @@ module xdp_parity_store (
   assign displace[0]     = displace_wanted[0] && (pending_free != 3'd0);
   assign displace[1]     = displace_wanted[1] && (pending_free > 3'(displace[0]));
   assign pending_reserve = 2'(displace[0]) + 2'(displace[1]);
+
+  // displacement count for the register map
+  always_ff @(posedge clk) begin
+    if (reset)
+      displaced <= '0;
+    else
+      displaced <= pending_reserve;
+  end
 
   // ==========================================================================
   // Bank arbiters

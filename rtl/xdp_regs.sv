@@ -28,6 +28,10 @@ module xdp_regs (
   output logic [1:0][7:0]     profile_b,
   output logic [1:0][1:0]     profile_x,
 
+  // background wait limit of the bank arbiters, 1 to 16 cycles
+  output logic [4:0]          bg_wait_limit,
+  input  logic [1:0]          displaced,
+
   // unit outcomes from ingress
   input  logic                unit_start,
   input  logic [1:0]          unit_slot,
@@ -125,6 +129,8 @@ module xdp_regs (
   logic [45:0]             table_data;
   logic [9:0]              profile0;
   logic [9:0]              profile1;
+  logic [4:0]              wait_limit;
+  logic [15:0]             displace_count;
 
   slot_state_t [3:0]       slot_state;
   logic [3:0]              slot_damaged;
@@ -166,6 +172,9 @@ module xdp_regs (
   logic write_spill_hi;
   logic write_profile0;
   logic write_profile1;
+  logic write_wait_limit;
+  logic write_displace_count;
+  logic wait_limit_legal;
   logic write_table_lo;
   logic write_table_hi;
   logic write_table_ctrl;
@@ -181,6 +190,8 @@ module xdp_regs (
   assign write_spill_hi   = write_access && (word == 10'h007);
   assign write_profile0   = write_access && (word == 10'h008);
   assign write_profile1   = write_access && (word == 10'h009);
+  assign write_wait_limit = write_access && (word == 10'h00A);
+  assign write_displace_count = write_access && (word == 10'h00B);
   assign write_table_lo   = write_access && (word == 10'h00C);
   assign write_table_hi   = write_access && (word == 10'h00D);
   assign write_table_ctrl = write_access && (word == 10'h00E);
@@ -736,6 +747,42 @@ module xdp_regs (
   assign profile_b[1] = profile1[7:0];
   assign profile_x[1] = profile1[9:8];
 
+  // background wait limit: a write of 1 to 16 in bits 4:0 takes effect, a
+  // write of 0 or of 17 to 31 leaves the register as it was
+  logic wait_limit_clk;
+
+  assign wait_limit_legal = (wdata[4:0] != 5'd0) && (wdata[4:0] <= 5'd16);
+
+  xdp_clock_gate u_gate_wait_limit (
+    .clk         (clk),
+    .enable      (reset || (write_wait_limit && wait_limit_legal)),
+    .test_enable (scan_en),
+    .gated_clk   (wait_limit_clk)
+  );
+
+  always_ff @(posedge wait_limit_clk) begin
+    if (reset)
+      wait_limit <= 5'd16;
+    else
+      wait_limit <= wdata[4:0];
+  end
+
+  assign bg_wait_limit = wait_limit;
+
+  // displaced updates, cleared by any write, held at the top of the range
+  logic [16:0] displace_sum;
+
+  assign displace_sum = 17'(displace_count) + 17'(displaced);
+
+  always_ff @(posedge clk) begin
+    if (reset || write_displace_count)
+      displace_count <= '0;
+    else if (displace_sum[16])
+      displace_count <= 16'hffff;
+    else
+      displace_count <= displace_sum[15:0];
+  end
+
   // table data, also loaded by a table read
   assign table_read_done = table_wait && table_done && !table_we;
 
@@ -789,6 +836,8 @@ module xdp_regs (
         10'h007: read_value = {24'd0, spill_addr_hi};
         10'h008: read_value = {22'd0, profile_x[0], profile_b[0]};
         10'h009: read_value = {22'd0, profile_x[1], profile_b[1]};
+        10'h00A: read_value = {27'd0, wait_limit};
+        10'h00B: read_value = {16'd0, displace_count};
         10'h00C: read_value = table_data[31:0];
         10'h00D: read_value = {18'd0, table_data[45:32]};
         default: read_value = '0;
