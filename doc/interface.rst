@@ -200,7 +200,7 @@ Address  Name             Access  Description
 0x070    SLOT3_*                  Slot 3, as slot 0
 =======  ===============  ======  ===================================================
 
-Every register resets to zero on a core reset, except ID.
+Every register resets to zero on a core reset, except ID and WAIT_LIMIT.
 
 3.2 STATUS
 ----------
@@ -359,21 +359,29 @@ Register        Bits   Field     Description
 ==============  =====  ========  ==========================================
 WAIT_LIMIT      4:0    limit     1 to 16 cycles, reset value 16
 WAIT_LIMIT      31:5   reserved
-DISPLACE_COUNT  15:0   count     Displaced updates since reset or the last
-                                 write, held at 0xFFFF
+DISPLACE_COUNT  15:0   count     Updates moved to the pending buffer since
+                                 reset or the last write, held at 0xFFFF
 DISPLACE_COUNT  31:16  reserved
 ==============  =====  ========  ==========================================
 
-A write of 1 to 16 to WAIT_LIMIT takes effect from the next cycle, also for
-requests that are already waiting. A write of 0 or of 17 to 31 leaves the
-register unchanged. A write of any value to DISPLACE_COUNT clears it.
+Only bits 4:0 of a write to WAIT_LIMIT are decoded. A value of 1 to 16 is
+taken (a write of 0x21 sets the limit to 1), and a value of 0 or of 17 to
+31 leaves the register unchanged. The arbiters use a new limit from the
+second cycle after the write, also for requests that are already waiting.
+A grant that displaces a lane read for which the table word gives no update
+moves nothing, and is not counted. A write of any value to DISPLACE_COUNT
+clears it, and the updates taken in the cycle of the write are counted
+after the clear.
 
-The throughput of the write stream holds at every limit, because a
-displacement is granted only while a pending entry is free. A lower limit
-serves readout, eviction and refill sooner, at the cost of one more bank read
-and write for each displaced update, made by the pending buffer in a later
-free cycle pair, and of a slot that becomes quiet only once its pending
-entries are written back.
+The write stream keeps its rate at every limit, because a displacement is
+granted only while a pending entry is free and the buffer retries its
+entries in turn. A displaced update does not add bank work: its read and
+write-back move to later free cycles of its bank, and its lane write-back
+cycle stays unused. A lower limit shortens the wait of background requests
+under a full-rate stream. It does not raise their total rate, because the
+buffer's retries take free cycles ahead of them. The buffer retries one
+entry at a time, at least six cycles each, so a slot becomes quiet only
+once its entries are written back.
 
 4 Commands and slot states
 ==========================
@@ -463,10 +471,11 @@ read of the same profile           uses the profile, so the two never meet.
                                    use waits for a free table cycle.
 Background access and lane         Lane reads and write-backs own their
 access to one bank                 cycles. A background request that has
-                                   waited 16 cycles takes a lane read's cycle
-                                   if a pending entry is free; that update is
-                                   finished by the pending buffer. Results
-                                   are the same in every order.
+                                   waited WAIT_LIMIT cycles takes a lane
+                                   read's cycle if a pending entry is free;
+                                   that update is finished by the pending
+                                   buffer. Results are the same in every
+                                   order.
 Two displacements in one cycle     Granted only while enough pending entries
                                    are unreserved; the others wait.
 Pending update and a new update    The new update waits at dispatch until

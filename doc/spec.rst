@@ -185,25 +185,25 @@ cycles. Among the remaining requests the pending buffer's read and write-back
 come first, then background requests in the order close, readout, evict,
 refill.
 
-A background request that has waited WAIT_LIMIT cycles (1 to 16, reset
-value 16) may take a lane read's cycle. The displaced update goes to a
-pending entry with its rotated data and its written-bit copy. An entry is
-reserved when the displacing grant is made, from one count shared by all
-banks, and no cycle grants more displacements than there are unreserved
-entries, so the buffer can't overflow and ingress never stops for it. The
-buffer retries each entry through its own read register, XOR and write-back
-when its bank has a free read cycle and a free write-back cycle.
-DISPLACE_COUNT counts the displaced updates.
+A background request that has waited WAIT_LIMIT cycles (reset value 16)
+may take a lane read's cycle. The displaced update goes to a pending entry
+with its rotated data and its written-bit copy. An entry is reserved when
+the displacing grant is made, from one count shared by all banks, and no
+cycle grants more displacements than there are unreserved entries, so the
+buffer can't overflow and ingress never stops for it. The buffer retries
+its entries in turn, each through its own read register, XOR and
+write-back, when its bank has a free read cycle and a free write-back
+cycle. An entry therefore waits for at most three others, which keeps it
+far inside the 256 cycles after which dispatch could hold a new update of
+its row.
 
 At the reset limit a background request waits only a few cycles: at most two
 engines run at once (the close or readout engine, and the spill engine),
 each requests at most every other cycle, and the lanes hold at most two of
 every four cycles of a bank, so no update is displaced. Firmware lowers the
-limit to give readout, eviction and refill priority over incoming updates,
-for example to drain open stripes quickly. Each displaced update then costs
-its bank one more read and write, made later in a free cycle pair, and a
-slot is quiet only once its pending entries are written back. The write
-stream keeps its rate of one block every two cycles at every limit.
+limit to give close, readout, eviction and refill priority over incoming
+updates, for example to drain open stripes quickly. The write stream keeps
+its rate of one block every two cycles at every limit.
 
 Dispatch compares every new update with the pending entries and holds the
 FIFO on a match of bank and row. Each slot counts its updates that are
