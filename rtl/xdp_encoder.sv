@@ -474,7 +474,8 @@ module xdp_encoder #(
     .write_data   (pending_write_data),
     .write_gnt    (pending_write_gnt),
     .done         (pending_done),
-    .done_slot    (pending_done_slot)
+    .done_slot    (pending_done_slot),
+    .filled       (displaced)
   );
 
   // ==========================================================================
@@ -527,7 +528,6 @@ module xdp_encoder #(
     .lane_write_data     (lane_write_data),
     .pending_free        (pending_free),
     .pending_reserve     (pending_reserve),
-    .displaced           (displaced),
     .pending_read_req    (pending_read_req),
     .pending_read_bank   (pending_read_bank),
     .pending_read_row    (pending_read_row),

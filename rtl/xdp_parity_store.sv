@@ -29,7 +29,6 @@ module xdp_parity_store (
   // pending buffer
   input  logic [2:0]          pending_free,
   output logic [1:0]          pending_reserve,
-  output logic [1:0]          displaced,
   input  logic                pending_read_req,
   input  logic [2:0]          pending_read_bank,
   input  logic [7:0]          pending_read_row,
@@ -126,30 +125,33 @@ module xdp_parity_store (
   logic [3:0]            escalated;
 
   // A request that has waited wait_limit cycles may take a lane read cycle.
-  // The count stops there; escalated is registered so that the limit, which
-  // firmware may change at any time, does not reach the grant decision.
+  // The count stops there. Both comparisons come from registers, so only
+  // the late grant reaches the flag. Since the limit is never 0, a request
+  // that is granted or gone is never escalated in the next cycle.
   for (genvar client = 0; client < 4; client++) begin : g_wait
     logic [4:0] wait_count;
-    logic [4:0] wait_next;
     logic       escalated_q;
+    logic       limit_reached;
+    logic       limit_next;
 
-    always_comb begin
-      if (!client_live[client] || client_grant[client])
-        wait_next = '0;
-      else if (!escalated[client])
-        wait_next = wait_count + 1'b1;
-      else
-        wait_next = wait_count;
-    end
+    assign limit_reached = (wait_count >= wait_limit);
+    assign limit_next    = (5'(wait_count + 1'b1) >= wait_limit);
 
     always_ff @(posedge clk) begin
       if (reset) begin
         wait_count  <= '0;
         escalated_q <= 1'b0;
       end
+      else if (!client_live[client] || client_grant[client]) begin
+        wait_count  <= '0;
+        escalated_q <= 1'b0;
+      end
+      else if (!escalated_q) begin
+        wait_count  <= wait_count + 1'b1;
+        escalated_q <= limit_next;
+      end
       else begin
-        wait_count  <= wait_next;
-        escalated_q <= (wait_next >= wait_limit);
+        escalated_q <= limit_reached;
       end
     end
 
@@ -179,14 +181,6 @@ module xdp_parity_store (
   assign displace[0]     = displace_wanted[0] && (pending_free != 3'd0);
   assign displace[1]     = displace_wanted[1] && (pending_free > 3'(displace[0]));
   assign pending_reserve = 2'(displace[0]) + 2'(displace[1]);
-
-  // displacement count for the register map
-  always_ff @(posedge clk) begin
-    if (reset)
-      displaced <= '0;
-    else
-      displaced <= pending_reserve;
-  end
 
   // ==========================================================================
   // Bank arbiters

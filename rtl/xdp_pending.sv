@@ -43,7 +43,10 @@ module xdp_pending #(
 
   // write-back done
   output logic                      done,
-  output logic [1:0]                done_slot
+  output logic [1:0]                done_slot,
+
+  // updates taken in the cycle before
+  output logic [1:0]                filled
 );
 
   localparam int INDEX_BITS = $clog2(ENTRIES);
@@ -136,6 +139,13 @@ module xdp_pending #(
       reserved <= reserved + 3'(reserve) - 3'(fill_valid[0]) - 3'(fill_valid[1]);
   end
 
+  always_ff @(posedge clk) begin
+    if (reset)
+      filled <= '0;
+    else
+      filled <= 2'(fill_valid[0] && fill_keep[0]) + 2'(fill_valid[1] && fill_keep[1]);
+  end
+
   // ==========================================================================
   // Retry
   // ==========================================================================
@@ -154,19 +164,24 @@ module xdp_pending #(
 
   retry_state_t                     state;
   logic [INDEX_BITS-1:0]            current;
-  logic [INDEX_BITS-1:0]            oldest;
+  logic [INDEX_BITS-1:0]            next_entry;
   logic                             any_valid;
   logic                             capture_clk;
   logic                             result_clk;
   logic [255:0]                     read_value;
 
+  // Entries are retried in turn from the one after the last retried. Fills
+  // take the lowest free entry, so lowest-first retry let an upper entry
+  // wait behind a stream of displacements into the lower ones.
   always_comb begin
-    any_valid = 1'b0;
-    oldest    = '0;
-    for (int index = ENTRIES - 1; index >= 0; index--) begin
+    any_valid  = 1'b0;
+    next_entry = current;
+    for (int step = ENTRIES; step >= 1; step--) begin
+      logic [INDEX_BITS-1:0] index;
+      index = current + INDEX_BITS'(step);
       if (entry_valid[index]) begin
-        any_valid = 1'b1;
-        oldest    = INDEX_BITS'(index);
+        any_valid  = 1'b1;
+        next_entry = index;
       end
     end
   end
@@ -180,8 +195,8 @@ module xdp_pending #(
       case (state)
         RETRY_IDLE: begin
           if (any_valid) begin
-            current <= oldest;
-            state   <= entry_written[oldest] ? RETRY_READ : RETRY_XOR;
+            current <= next_entry;
+            state   <= entry_written[next_entry] ? RETRY_READ : RETRY_XOR;
           end
         end
         RETRY_READ: begin

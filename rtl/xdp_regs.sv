@@ -769,14 +769,17 @@ module xdp_regs (
 
   assign bg_wait_limit = wait_limit;
 
-  // displaced updates, cleared by any write, held at the top of the range
+  // displaced updates, held at the top of the range
   logic [16:0] displace_sum;
 
   assign displace_sum = 17'(displace_count) + 17'(displaced);
 
+  // A write clears the count, and updates taken in its cycle count after it
   always_ff @(posedge clk) begin
-    if (reset || write_displace_count)
+    if (reset)
       displace_count <= '0;
+    else if (write_displace_count)
+      displace_count <= 16'(displaced);
     else if (displace_sum[16])
       displace_count <= 16'hffff;
     else
