@@ -31,4 +31,24 @@ Commit   Change and reason
          functional mode, because synthesis built the bypass mux with a
          consensus term that keeps the pin in the path with ``scan_mode`` at
          0. Function and reset timing are unchanged.
+1740659  ``xdp_regs``, ``xdp_parity_store``: the WAIT_LIMIT register (1 to
+         16 cycles, reset value 16) sets how long a background request
+         waits before it may displace a lane read, and DISPLACE_COUNT
+         counts displaced updates. With the fixed limit of 16 no traffic
+         ever reached the pending-update buffer that the requirements name
+         for bank conflicts (longest background wait 2 cycles over all
+         runs), so its reservation, retry and written-bit paths were covered
+         by assertions only and three mutants in them survived. Firmware can
+         now give background requests priority over incoming updates. At
+         the reset value the arbitration is that of the frozen RTL.
+e9ab063  ``xdp_pending``, ``xdp_parity_store``, ``xdp_regs``: changes from
+         the review of 1740659 against the specification (finding F6). At
+         limit 1 the buffer, which filled and retried the lowest entry
+         first, let one entry wait 266 cycles behind 39 retries of the
+         others, and dispatch then held the stream on that entry's row, so
+         entries are now retried in turn. DISPLACE_COUNT counts the updates
+         that the buffer takes, where it counted grants, and no longer drops
+         the count of the cycle in which it is cleared. The escalation flag
+         takes its comparisons from registers, so that only the bank grant
+         reaches it late.
 =======  ====================================================================
