@@ -45,8 +45,8 @@
       "+test=errors",
       "+test=mask_roundtrip",
       "+test=reset_core",
-      "+test=reset_fw",
-      "+test=queues"
+      "+test=queues",
+      "+test=displace"
     ]
   },
   "spec": "doc/spec.rst",

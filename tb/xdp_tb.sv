@@ -26,6 +26,8 @@ module xdp_tb;
   localparam bit [11:0] ADDR_SPILL_LO   = 12'h018;
   localparam bit [11:0] ADDR_SPILL_HI   = 12'h01c;
   localparam bit [11:0] ADDR_PROFILE0   = 12'h020;
+  localparam bit [11:0] ADDR_WAIT_LIMIT = 12'h028;
+  localparam bit [11:0] ADDR_DISPLACED  = 12'h02c;
   localparam bit [11:0] ADDR_TABLE_LO   = 12'h030;
   localparam bit [11:0] ADDR_TABLE_HI   = 12'h034;
   localparam bit [11:0] ADDR_TABLE_CTRL = 12'h038;
@@ -1164,6 +1166,42 @@ module xdp_tb;
   endtask
 
   // ==========================================================================
+  // Bank arbitration registers
+  // ==========================================================================
+
+  // A run that lowers the wait limit sets its own minimum. At the reset
+  // limit no update may be displaced at all.
+  int wait_limit        = WAIT_LIMIT_RESET;
+  int displace_minimum  = 0;
+  int displaced_earlier = 0;
+
+  task automatic write_wait_limit(bit [31:0] value);
+    reg_write(ADDR_WAIT_LIMIT, value);
+    wait_limit = wait_limit_after_write(wait_limit, value);
+    expect_reg(ADDR_WAIT_LIMIT, 32'(wait_limit), $sformatf("WAIT_LIMIT after a write of %h", value));
+  endtask
+
+  task automatic read_displaced(output int count);
+    bit [31:0] value;
+    reg_read(ADDR_DISPLACED, value);
+    if (value[31:16] != 0)
+      fail($sformatf("DISPLACE_COUNT reads %h, reserved bits 31:16 set", value));
+    count = int'(value[15:0]);
+  endtask
+
+  task automatic report_displacements();
+    int count;
+    read_displaced(count);
+    count += displaced_earlier;
+    $display("displacements %0d", count);
+    if (displace_minimum == 0 && count != 0)
+      fail($sformatf("%0d updates displaced at the reset wait limit of %0d, where background requests never wait long enough (specification section 3.4)",
+                     count, WAIT_LIMIT_RESET));
+    if (displace_minimum > 0 && count < displace_minimum)
+      fail($sformatf("%0d updates displaced, the run needs at least %0d to reach the pending buffer", count, displace_minimum));
+  endtask
+
+  // ==========================================================================
   // Resets
   // ==========================================================================
 
@@ -1173,6 +1211,7 @@ module xdp_tb;
     #(clk_period_ns * 0.37);
     rst_n = 1'b0;
     core_resets++;
+    wait_limit = WAIT_LIMIT_RESET;
     repeat (edges) @(posedge clk);
     #(clk_period_ns * 0.61);
     rst_n = 1'b1;
@@ -2233,6 +2272,215 @@ module xdp_tb;
     wind_down();
   endtask
 
+  // ---------------------------------------------------------------- displace
+  // At a wait limit of 1 a background request that loses one cycle to a
+  // lane takes the next lane read of its bank, so the pending buffer carries
+  // updates all through the run.
+  task automatic wait_beat(int unsigned unit, int beat, string what);
+    longint start = cycle;
+    while (units_started < unit || (units_started == unit && host_beat_index < beat)) begin
+      if (cycle - start > 40000) begin
+        fail($sformatf("%s: beat %0d of unit %0d not reached", what, beat, unit));
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // The count is read while the unit arrives, and again once it has ended
+  task automatic displaced_late_in_unit(int unsigned unit, int beat, string what, output int count);
+    int start_count;
+    int end_count;
+    wait_beat(unit, beat, what);
+    read_displaced(start_count);
+    wait_units(unit, what);
+    read_displaced(end_count);
+    count = end_count - start_count;
+    note($sformatf("%s: %0d displacements from beat %0d to the end", what, count, beat));
+    if (count == 0)
+      fail($sformatf("%s: no update displaced from beat %0d to the end of the unit", what, beat));
+  endtask
+
+  bit [39:0] displace_address [4] = '{40'h14_0000_0000, 40'h14_0002_0000, 40'h14_0004_0000, 40'h14_0008_0000};
+
+  // Slots 1 and 2 take three columns each at the reset limit. Then, at a
+  // wait limit of 1, slots 0 and 3 take a stream while slot 1 is closed and
+  // read out and slot 2 is evicted. The count must grow in every unit.
+  task automatic stream_under_background(output stripe e1, output stripe e2, output stripe s0, output stripe s3,
+                                         output bit [27:0] mask);
+    int unsigned first;
+    int unsigned last;
+    int          count;
+    int          samples [$];
+
+    write_profile(0, 37, 1);
+    write_profile(1, 90, 2);
+    write_table(0, TABLE_FULL_A, 6);
+    write_table(1, TABLE_FULL_B, 6);
+
+    // Evenly paced engine requests lock onto the free cycles of the lanes'
+    // four-cycle bank pattern and are seldom held. Irregular sinks make them
+    // drift against it, and a slow write channel keeps the eviction reads
+    // paced by the sink for the whole stream.
+    pr_ready_percent  = 60;
+    axi_ready_percent = 25;
+    axi_delay_max     = 8;
+
+    e1 = new_stripe("E1", 1200, 1, 3, 2);
+    e2 = new_stripe("E2", 1201, 0, 4, 4);
+    open_stripe(1, e1);
+    open_stripe(2, e2);
+    for (int d = 0; d < 3; d++) begin
+      void'(send_column(e1, d));
+      last = send_column(e2, 2 - d);
+    end
+    wait_units(last, "background stripes");
+    settle();
+    read_displaced(count);
+    if (count != 0)
+      fail($sformatf("%0d updates displaced with no background traffic", count));
+
+    s0 = new_stripe("S0", 1202, 0, 6, 4);
+    s3 = new_stripe("S3", 1203, 1, 2, 4);
+    open_stripe(0, s0);
+    open_stripe(3, s3);
+    settle();
+    write_wait_limit(1);
+
+    host_idle_percent = 0;
+    for (int d = 0; d < 6; d++) begin
+      last = send_column(s0, d);
+      if (d == 0)
+        first = last;
+      if (d < 2)
+        last = send_column(s3, 1 - d);
+    end
+    wait_started(first + 1, "second unit of the stream");
+    close_stripe(1);
+    evict_stripe(2, displace_address[2]);
+    for (int unsigned unit = first + 3; unit <= last; unit++) begin
+      wait_started(unit, "stream");
+      read_displaced(count);
+      samples.push_back(count);
+    end
+    wait_units(last, "stream end");
+    read_displaced(count);
+    samples.push_back(count);
+    for (int i = 1; i < samples.size(); i++)
+      if (samples[i] <= samples[i - 1])
+        fail($sformatf("no update displaced during unit %0d of the stream (count %0d then %0d)",
+                       first + 2 + i, samples[i - 1], samples[i]));
+
+    finish_close(1);
+    finish_evict(2, e2, displace_address[2], mask);
+
+    read_displaced(count);
+    note($sformatf("stream under readout and eviction: %0d displacements", count));
+    if (count < 100)
+      fail($sformatf("stream under readout and eviction displaced %0d updates, at least 100 expected", count));
+  endtask
+
+  // ---------------------------------------------------------------- displace
+  task automatic run_displace();
+    stripe       e1;
+    stripe       e2;
+    stripe       s0;
+    stripe       s3;
+    stripe       b1;
+    stripe       g3;
+    int unsigned first;
+    int unsigned last;
+    int          count;
+    int          start_count;
+    bit [27:0]   mask;
+    bit [27:0]   e2_mask;
+    bit [31:0]   limit_writes [8] = '{32'h0, 32'h1, 32'h11, 32'hffff_ffe7, 32'h1f, 32'h20, 32'h10, 32'h2};
+
+    // registers
+    expect_reg(ADDR_WAIT_LIMIT, 32'(WAIT_LIMIT_RESET), "WAIT_LIMIT after reset");
+    expect_reg(ADDR_DISPLACED, 32'(displace_count_after(0, 0)), "DISPLACE_COUNT after reset");
+    foreach (limit_writes[i])
+      write_wait_limit(limit_writes[i]);
+    expect_reg(ADDR_WAIT_LIMIT, 32'(wait_limit), "WAIT_LIMIT read twice");
+    reg_write(ADDR_DISPLACED, 32'hffff_ffff);
+    expect_reg(ADDR_DISPLACED, 0, "DISPLACE_COUNT after a write with no displacement");
+    write_wait_limit(WAIT_LIMIT_RESET);
+
+    displace_minimum = 200;
+    stream_under_background(e1, e2, s0, s3, e2_mask);
+
+    // The host pauses now and then from here on, so that the lanes' bank
+    // pattern also moves against the engines
+    host_idle_percent = 10;
+
+    // clear on write, after a count that is not zero
+    read_displaced(count);
+    displaced_earlier += count;
+    reg_write(ADDR_DISPLACED, 32'h0001_0000);
+    expect_reg(ADDR_DISPLACED, 32'(displace_count_after(0, 0)), "DISPLACE_COUNT cleared by a write");
+
+    // First unit of a second stripe in slot 1, under the close of S0 and the
+    // eviction of S3. Updates displaced in its second half may be retried
+    // after the written bits are set, yet must still start from zero. The
+    // next unit is held back so that the window ends with the unit.
+    b1 = new_stripe("B1", 1204, 0, 2, 4);
+    open_stripe(1, b1);
+    close_stripe(0);
+    evict_stripe(3, displace_address[3]);
+    first = send_column(b1, 0);
+    last  = send_column(b1, 1, 1);
+    displaced_late_in_unit(first, 128, "first unit of B1 in a reused slot", count);
+    finish_close(0);
+    finish_evict(3, s3, displace_address[3], mask);
+
+    // CLOSE while the last unit of B1 arrives under the refill of E2, then
+    // EVICT while the last unit of E2 arrives under the close of B1.
+    // Updates displaced in the second half of the unit may still be pending
+    // when it ends, and each pass must wait for them.
+    axi_ready_percent = 60;
+    refill_stripe(2, e2, displace_address[2], e2_mask);
+    gate_open[1] = 1'b1;
+    wait_beat(last, 32, "last unit of B1");
+    close_stripe(1);
+    displaced_late_in_unit(last, 128, "last unit of B1 under the refill of E2", count);
+    finish_refill(2);
+
+    axi_ready_percent = 25;
+    last = send_column(e2, 3);
+    wait_beat(last, 32, "last unit of E2");
+    evict_stripe(2, displace_address[2]);
+    displaced_late_in_unit(last, 128, "last unit of E2 under the close of B1", count);
+
+    // Back at the reset limit, a stream under the same eviction and close
+    // displaces nothing
+    host_idle_percent = 0;
+    write_wait_limit(WAIT_LIMIT_RESET);
+    read_displaced(start_count);
+    g3 = new_stripe("G3", 1206, 0, 2, 4);
+    open_stripe(3, g3);
+    void'(send_column(g3, 0));
+    last = send_column(g3, 1);
+    wait_units(last, "G3");
+    settle();
+    read_displaced(count);
+    if (count != start_count)
+      fail($sformatf("%0d updates displaced after the limit went back to %0d", count - start_count, WAIT_LIMIT_RESET));
+    finish_evict(2, e2, displace_address[2], mask);
+    finish_close(1);
+    close_stripe(3);
+    finish_close(3);
+    wind_down();
+
+    // A core reset restores the limit and clears the count
+    read_displaced(count);
+    displaced_earlier += count;
+    write_wait_limit(5);
+    core_reset(8);
+    repeat (8) @(posedge clk);
+    expect_reg(ADDR_WAIT_LIMIT, 32'(wait_limit), "WAIT_LIMIT after core reset");
+    expect_reg(ADDR_DISPLACED, 0, "DISPLACE_COUNT after core reset");
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -2258,7 +2506,7 @@ module xdp_tb;
 
     start_up();
     started_up = 1'b1;
-    if (!(test_name inside {"workload", "mixed", "evict_bg", "two_stripes", "backpressure", "spill_errors", "errors", "mask_roundtrip", "reset_core", "reset_fw", "queues", "refill_bg"}))
+    if (!(test_name inside {"workload", "mixed", "evict_bg", "backpressure", "spill_errors", "errors", "mask_roundtrip", "reset_core", "queues", "refill_bg", "displace", "two_stripes"}))
       fail($sformatf("unknown test %s", test_name));
   end
 
@@ -2268,6 +2516,7 @@ module xdp_tb;
     wait (started_up);
     if (test_name == "workload") begin
       run_workload();
+      report_displacements();
       finish_bench();
     end
   end
@@ -2276,22 +2525,7 @@ module xdp_tb;
     wait (started_up);
     if (test_name == "mixed") begin
       run_mixed();
-      finish_bench();
-    end
-  end
-
-  initial begin
-    wait (started_up);
-    if (test_name == "evict_bg") begin
-      run_evict_bg();
-      finish_bench();
-    end
-  end
-
-  initial begin
-    wait (started_up);
-    if (test_name == "refill_bg") begin
-      run_refill_bg();
+      report_displacements();
       finish_bench();
     end
   end
@@ -2300,6 +2534,25 @@ module xdp_tb;
     wait (started_up);
     if (test_name == "two_stripes") begin
       run_two_stripes();
+      report_displacements();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started_up);
+    if (test_name == "evict_bg") begin
+      run_evict_bg();
+      report_displacements();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started_up);
+    if (test_name == "refill_bg") begin
+      run_refill_bg();
+      report_displacements();
       finish_bench();
     end
   end
@@ -2308,6 +2561,7 @@ module xdp_tb;
     wait (started_up);
     if (test_name == "backpressure") begin
       run_backpressure();
+      report_displacements();
       finish_bench();
     end
   end
@@ -2316,6 +2570,7 @@ module xdp_tb;
     wait (started_up);
     if (test_name == "spill_errors") begin
       run_spill_errors();
+      report_displacements();
       finish_bench();
     end
   end
@@ -2324,6 +2579,7 @@ module xdp_tb;
     wait (started_up);
     if (test_name == "errors") begin
       run_errors();
+      report_displacements();
       finish_bench();
     end
   end
@@ -2332,6 +2588,7 @@ module xdp_tb;
     wait (started_up);
     if (test_name == "mask_roundtrip") begin
       run_mask_roundtrip();
+      report_displacements();
       finish_bench();
     end
   end
@@ -2340,14 +2597,8 @@ module xdp_tb;
     wait (started_up);
     if (test_name == "reset_core") begin
       run_reset_core();
-      finish_bench();
-    end
-  end
-
-  initial begin
-    wait (started_up);
-    if (test_name == "reset_fw") begin
       run_reset_fw();
+      report_displacements();
       finish_bench();
     end
   end
@@ -2356,6 +2607,16 @@ module xdp_tb;
     wait (started_up);
     if (test_name == "queues") begin
       run_queues();
+      report_displacements();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started_up);
+    if (test_name == "displace") begin
+      run_displace();
+      report_displacements();
       finish_bench();
     end
   end
