@@ -39,14 +39,14 @@
       "+test=mixed",
       "+test=evict_bg",
       "+test=refill_bg",
-      "+test=two_stripes",
       "+test=backpressure",
       "+test=spill_errors",
       "+test=errors",
       "+test=mask_roundtrip",
       "+test=reset_core",
       "+test=queues",
-      "+test=displace"
+      "+test=displace",
+      "+test=displace_rate"
     ]
   },
   "spec": "doc/spec.rst",

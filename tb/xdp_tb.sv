@@ -2306,8 +2306,8 @@ module xdp_tb;
   // Slots 1 and 2 take three columns each at the reset limit. Then, at a
   // wait limit of 1, slots 0 and 3 take a stream while slot 1 is closed and
   // read out and slot 2 is evicted. The count must grow in every unit.
-  task automatic stream_under_background(output stripe e1, output stripe e2, output stripe s0, output stripe s3,
-                                         output bit [27:0] mask);
+  task automatic stream_under_background(input bit check_rate, input int write_ready, output stripe e1,
+                                         output stripe e2, output stripe s0, output stripe s3, output bit [27:0] mask);
     int unsigned first;
     int unsigned last;
     int          count;
@@ -2323,7 +2323,7 @@ module xdp_tb;
     // drift against it, and a slow write channel keeps the eviction reads
     // paced by the sink for the whole stream.
     pr_ready_percent  = 60;
-    axi_ready_percent = 25;
+    axi_ready_percent = write_ready;
     axi_delay_max     = 8;
 
     e1 = new_stripe("E1", 1200, 1, 3, 2);
@@ -2348,6 +2348,9 @@ module xdp_tb;
     write_wait_limit(1);
 
     host_idle_percent = 0;
+    measure_blocks    = 1'b1;
+    measured_blocks   = 0;
+    wr_stall_cycles   = 0;
     for (int d = 0; d < 6; d++) begin
       last = send_column(s0, d);
       if (d == 0)
@@ -2364,6 +2367,7 @@ module xdp_tb;
       samples.push_back(count);
     end
     wait_units(last, "stream end");
+    measure_blocks = 1'b0;
     read_displaced(count);
     samples.push_back(count);
     for (int i = 1; i < samples.size(); i++)
@@ -2371,6 +2375,12 @@ module xdp_tb;
         fail($sformatf("no update displaced during unit %0d of the stream (count %0d then %0d)",
                        first + 2 + i, samples[i - 1], samples[i]));
 
+    if (check_rate) begin
+      check_full_rate($sformatf("stream under readout and eviction at wait limit 1, write channel ready %0d%%", write_ready));
+      if (wr_stall_cycles != 0)
+        fail($sformatf("wr_ready low for %0d cycles of a full-rate stream at wait limit 1 (write channel ready %0d%%); the specification (section 3.4) has ingress never stop for displacement",
+                       wr_stall_cycles, write_ready));
+    end
     finish_close(1);
     finish_evict(2, e2, displace_address[2], mask);
 
@@ -2378,6 +2388,34 @@ module xdp_tb;
     note($sformatf("stream under readout and eviction: %0d displacements", count));
     if (count < 100)
       fail($sformatf("stream under readout and eviction displaced %0d updates, at least 100 expected", count));
+  endtask
+
+  // ---------------------------------------------------------------- displace_rate
+  task automatic run_displace_rate();
+    stripe     e1;
+    stripe     e2;
+    stripe     s0;
+    stripe     s3;
+    bit [27:0] mask;
+    int        write_ready [4] = '{20, 30, 40, 60};
+    int        count;
+
+    // Whether a pending entry waits long enough to hold the next unit of its
+    // slot depends on how the engines' requests fall against the lanes, so
+    // the stream is repeated with four write channel rates.
+    displace_minimum = 400;
+    foreach (write_ready[i]) begin
+      stream_under_background(1'b1, write_ready[i], e1, e2, s0, s3, mask);
+      write_wait_limit(WAIT_LIMIT_RESET);
+      close_stripe(0);
+      close_stripe(3);
+      finish_close(0);
+      finish_close(3);
+      read_displaced(count);
+      displaced_earlier += count;
+      reg_write(ADDR_DISPLACED, 32'h0);
+    end
+    wind_down();
   endtask
 
   // ---------------------------------------------------------------- displace
@@ -2407,7 +2445,7 @@ module xdp_tb;
     write_wait_limit(WAIT_LIMIT_RESET);
 
     displace_minimum = 200;
-    stream_under_background(e1, e2, s0, s3, e2_mask);
+    stream_under_background(1'b0, 25, e1, e2, s0, s3, e2_mask);
 
     // The host pauses now and then from here on, so that the lanes' bank
     // pattern also moves against the engines
@@ -2506,7 +2544,7 @@ module xdp_tb;
 
     start_up();
     started_up = 1'b1;
-    if (!(test_name inside {"workload", "mixed", "evict_bg", "backpressure", "spill_errors", "errors", "mask_roundtrip", "reset_core", "queues", "refill_bg", "displace", "two_stripes"}))
+    if (!(test_name inside {"workload", "mixed", "evict_bg", "backpressure", "spill_errors", "errors", "mask_roundtrip", "reset_core", "queues", "refill_bg", "displace", "displace_rate"}))
       fail($sformatf("unknown test %s", test_name));
   end
 
@@ -2525,14 +2563,6 @@ module xdp_tb;
     wait (started_up);
     if (test_name == "mixed") begin
       run_mixed();
-      report_displacements();
-      finish_bench();
-    end
-  end
-
-  initial begin
-    wait (started_up);
-    if (test_name == "two_stripes") begin
       run_two_stripes();
       report_displacements();
       finish_bench();
@@ -2616,6 +2646,15 @@ module xdp_tb;
     wait (started_up);
     if (test_name == "displace") begin
       run_displace();
+      report_displacements();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started_up);
+    if (test_name == "displace_rate") begin
+      run_displace_rate();
       report_displacements();
       finish_bench();
     end
