@@ -20,14 +20,13 @@ OPENROAD  ?= openroad
 FLOW_DIR  ?= flow
 
 # Detailed routing starts from a global route whose overflow against the
-# adjusted capacity is at most this many tracks. Every overflowing edge of
-# runs 25 to 32 still had free tracks (no edge short of tracks); they lie
-# at the west pin edge of bank column 1, where the wires that cross the
-# field over the banks on M6 meet the vertical channel. Run 32's M7 pads
-# under the grid's V7 arrays raised the overflow from 39 to 46, and its
-# detailed route closed with no violation. The allowance is an open item
-# in signoff/pending.
-ROUTE_OVERFLOW_ALLOWED ?= 60
+# adjusted capacity is at most this many tracks. The global route of layout
+# run 33 ends 4 tracks over on four edges with free tracks, at the west
+# mouth of the horizontal channel beside bank column 1, where the
+# negotiation stalls. Three changes of the placement there left more
+# (runs/33-final-layout.rst). The allowance is an open item in
+# signoff/pending.
+ROUTE_OVERFLOW_ALLOWED ?= 4
 export ROUTE_OVERFLOW_ALLOWED
 
 # The hold ECO reads sign-off's parasitics of the routed stage when given

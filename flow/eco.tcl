@@ -21,7 +21,10 @@ set dir [stage_dir eco]
 # domain, on which setup repair resized thousands of cells in vain. The
 # wires are extracted after the incremental session is opened, so that the
 # repair reads them and not estimates.
-set eco_hold_margin 5.0
+# Sign-off's extraction read the fast corner's hold 1.5 ps below the flow's
+# in run 33 (+8.2 against +9.7 ps on the skid registers of the pass-through
+# stage), so the repair aims above the +9.2 ps of the signed-off run 32.
+set eco_hold_margin 12.0
 set eco_port_buffer BUFx4f_ASAP7_75t_L
 set eco_setup_margin 10.0
 
@@ -107,10 +110,16 @@ buffer_bare_ports $eco_port_buffer $dir/port_buffers.rpt
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 
 # Hold buffers can be left driving more than their Liberty limit (run 25: a
-# hold buffer at 23.7 fF against 23.0 at the fast corner), so the electrical
-# limits are repaired after them, and hold once more.
-repair_design
+# hold buffer at 23.7 fF against 23.0 at the fast corner; run 33: three at
+# up to 0.329 ns of slew against 0.32 at the slow corner by sign-off's
+# extraction), so the electrical limits are repaired after them with a
+# margin, and again after the last hold repair, whose new buffers the
+# first pass has not seen.
+set eco_slew_margin 10
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 detailed_placement
 global_route -end_incremental
 
