@@ -47,8 +47,9 @@ the top-level testbench (``+test=NAME``).
        because ``wr_ready`` is registered and stops ingress a cycle late.
      - Displacement only into an unreserved entry. The buffer has its own
        read, XOR and write-back path.
-     - ``evict_bg`` and ``refill_bg`` under contention, and the
-       pending-buffer assertions. No run displaces an update (see section 2)
+     - ``displace`` and ``displace_rate`` at a wait limit of 1 (305 and
+       1,027 displacements, the stream at 2.0 cycles per block and
+       ``wr_ready`` never low), and the pending-buffer assertions
    * - R4
      - high
      - Accumulators are never cleared, so a second stripe in a slot starts
@@ -56,7 +57,8 @@ the top-level testbench (``+test=NAME``).
        memory fails at once.
      - A written bit for each slot and parity unit. A clear bit makes an
        update XOR with zero, and close and eviction read the unit as zero.
-     - ``two_stripes``, netlist runs from random and all-ones starts
+     - ``mixed`` (a second stripe in a slot), netlist runs from random and
+       all-ones starts
    * - R5
      - high
      - Close starts while an update of the slot waits in the pending buffer,
@@ -64,7 +66,9 @@ the top-level testbench (``+test=NAME``).
      - A count of outstanding updates for each slot. Close and eviction wait
        until the slot is quiet, and new units are refused once either is
        requested.
-     - ``evict_bg``
+     - ``evict_bg``; ``displace`` requests CLOSE and EVICT while updates of
+       the slot wait in the pending buffer. A copy of the RTL whose pass
+       does not wait for them still passes (section 2)
    * - R6
      - high
      - A core reset in mid-burst leaves the slave waiting for the rest of the
@@ -87,7 +91,7 @@ the top-level testbench (``+test=NAME``).
        transfer completes into logic that is already in reset.
      - Synchronous assertion with an early port reset (see F4), in place of
        the combinational gating first planned.
-     - ``reset_core``, ``reset_fw``
+     - ``reset_core`` (core and firmware resets)
    * - R9
      - medium
      - Clocking the banks early gives the read path slack that it doesn't
@@ -139,8 +143,8 @@ the top-level testbench (``+test=NAME``).
        accumulator into the new one.
      - The written bit is sampled at dispatch and travels with the update
        through the lane and the pending buffer.
-     - ``two_stripes`` for the lane path. The pending path is not reached by
-       any run (see section 2)
+     - ``mixed`` for the lane path, ``displace`` for the pending path (a
+       second stripe's first unit displaced in its second half)
    * - F3
      - high
      - Two banks grant a displacement in the same cycle into one free pending
@@ -148,7 +152,9 @@ the top-level testbench (``+test=NAME``).
      - One reservation count shared by all bank arbiters. No cycle grants
        more displacements than there are unreserved entries.
      - Assertion in ``xdp_pending`` that reservations never exceed free
-       entries. Not reached by any run (see section 2)
+       entries. ``displace`` makes a displacement in the cycle after another
+       was reserved (about 14 a run) and two in one cycle at most once; the
+       case of two wanted with one entry free is not reached (section 2)
    * - F4
      - high
      - Combinational gating of the handshake outputs by an asynchronous reset
@@ -156,7 +162,7 @@ the top-level testbench (``+test=NAME``).
        transfer that the block discards.
      - Both resets are synchronized for assertion too. Handshake output
        registers are cleared one cycle before the logic behind them.
-     - ``reset_core``, ``reset_fw``
+     - ``reset_core`` (core and firmware resets)
    * - F5
      - medium
      - After a core reset in mid-unit the host sends the rest of the unit,
@@ -166,34 +172,45 @@ the top-level testbench (``+test=NAME``).
        slot, whose CLOSE is refused until it is opened again.
      - ``reset_core``
 
+   * - F6
+     - high
+     - With the fixed wait of 16 cycles no traffic reaches the pending
+       buffer, so R3, F2 and F3 have no run that covers them. Once a lower
+       limit reaches it, an entry retried last among four can wait 266
+       cycles behind the other three (limit 1, ``evict_bg``), and dispatch
+       then holds the stream on its row.
+     - WAIT_LIMIT (1 to 16, reset value 16) and DISPLACE_COUNT. The buffer
+       retries its entries in turn. DISPLACE_COUNT counts the updates that
+       the buffer takes and counts past a clear.
+     - ``displace`` (register checks, stream, F2 and R5 cases) and
+       ``displace_rate``; every run prints its displacements, and the runs
+       at the reset limit fail on any
+
 2 Open points
 =============
 
-The pending buffer and the displacement of a lane read are not reached by
-any run of the testbench. A background request escalates after 16 cycles
-of waiting, but as built at most two background engines run at once (the
-close engine or the readout engine, and the spill engine), each presents a
-request at most every other cycle, and the lanes hold at most two of every
-four cycles of a bank. A probe outside the project measured a longest wait
-of two cycles and no displacement over all eleven runs of the first bench.
-The run ``refill_bg`` adds the refill engine's writes under a full-rate
-stream, and it does not displace either. The path is kept as the
-specification's guard against a starved background engine, and its
-correctness rests on the RTL assertions in ``xdp_pending`` and
-``xdp_parity_store`` and on the probe below.
+The pending buffer is reached in ordinary traffic since WAIT_LIMIT (F6):
+the runs ``displace`` and ``displace_rate`` set the limit to 1 under a
+full-rate stream with readout, eviction, close and refill running, and
+every other run checks that the reset limit displaces nothing. Two cases
+are still not shown by a failing copy of the RTL:
 
-A second probe outside the project forced the escalation: it applied
-mutant 97 of the sign-off draw, under which the refill engine's wait count
-also runs while it has no request, so that the first request after a gap
-of 16 cycles escalates. ``refill_bg`` then displaced three lane reads, and
-passed: the pending buffer carried the three updates to the right
-accumulators. With a second mutant applied on top, the run failed for
-mutant 99 (an entry that is never marked valid: two closes never ended)
-and passed for mutants 5 and 98, which three displacements do not reach.
-The probe is not part of the project, so its result is evidence about the
-path and not a test of it.
+* F3 with two displacements wanted and one entry free is never reached.
+  Two displacements in one cycle happen at most once a run, and a copy of
+  the RTL whose lane 1 ignores the free count passes the bench. The
+  reservation rule rests on the assertion in ``xdp_pending``.
+* R5: entries of a slot are pending while it is CLOSING or EVICTING, but
+  their write-backs land long before the pass reaches their rows, so a
+  copy of the RTL whose pass does not wait for them passes.
 
-The mutant check's survivors and the reason each is not caught:
+The window checks of ``displace`` (displacements in the second half of a
+given unit) depend on the random sequence of the build. They passed 16
+seeds of the bench and the gate-level runs of the sign-off, and are aimed
+with margins of 1 to 10 displacements. DISPLACE_COUNT's hold at 0xFFFF is
+not simulated.
+
+The mutant check's survivors of the sign-off draw and the reason each is
+not caught:
 
 .. list-table::
    :header-rows: 1
@@ -202,62 +219,39 @@ The mutant check's survivors and the reason each is not caught:
    * - Mutant
      - Change
      - Reason
-   * - 5
-     - a bit of the pending buffer's write data of an entry without the
-       written bit
-     - in the displacement path, which no run reaches
+   * - 27
+     - bit 1 of the refill engine's wait count held at 0
+     - the count then never reaches a limit of 3 to 15, so the refill
+       engine never escalates at those limits; the outputs differ only in
+       DISPLACE_COUNT and in timing, and no run sets a limit of 3 to 15
    * - 95
      - the readout engine stays active after its last beat
      - after the last beat the issue and read counts equal the job's end,
        so no read starts, and only this job's last beat can end it again;
-       the next start sets the flag anyway. Reasoned, not proved: the
-       sign-off proof was undecided in its time
+       the next start sets the flag anyway. Reasoned, not proved
    * - 96
      - the close engine loads its fine shift in every cycle but the one
        after start
      - the shift differs from the design's only in the second cycle after
        start, where it holds the previous job's; it is read only in the
        cycle after a transfer, and the first transfer comes two cycles
-       after start at the earliest, so it is read three cycles after start,
-       when both have loaded the job's. Reasoned, not proved
-   * - 97
-     - the refill engine's wait count runs while it has no request
-     - changes only when displacements happen, and the pending buffer then
-       carries them correctly (probe above): the outputs are the same,
-       some cycles later
-   * - 98, 99
-     - the pending buffer's choice of a free entry, and an entry's valid
-       flag
-     - in the displacement path, which no run reaches
+       after start at the earliest. Reasoned, not proved
    * - 104
      - the spill engine loads its unit count in every cycle
      - the count comes from the context of the job's slot, which changes
        only at an accepted OPEN or REFILL of that slot; neither is accepted
-       before the slot's spill job has ended, and the next job loads the
-       count again. Reasoned, not proved
+       before the slot's spill job has ended. Reasoned, not proved
 
-A second draw of the mutant check (``--seed 2``, a review draw and not the
-sign-off's; runs/mutants-seed2.txt) left survivor 100, a PROFILE0 write
-decode inverted so that a read of the register writes it. The ``errors``
-run now reads every register that holds a value twice and checks that
-PROFILE0 and PROFILE1 keep their values, which catches it. That draw's
-other survivors are 4, 10, 21, 101 and 108 in the pending buffer, 24 (the
-close engine's wait count, like 97 above) and 104 (the spill engine's
-unit list, loaded in every cycle but at start: it differs from the
-design's only in the first cycle of a job, where the list can only step
-the bank reads within the first unit and no buffer read is made yet).
-It catches 26 of 30 over all modules, exactly its bar, and 17 of 20 in
-control logic.
-
-The read-back checks moved the cycle in which the ``errors`` run's one
-RELEASE of slot 3 lands, and mutant 29 of the sign-off draw (slot 3's
-count of open units with a bit flipped at its adder, so that the slot
-reads quiet only in every other cycle) then survived: it had been caught
-by the cycle that RELEASE landed in, not by a check aimed at it. The run
-now makes eight RELEASEs of an open slot with no unit in flight, each a
-firmware cycle later than the one before; a copy of the RTL with mutant 29
-applied fails three of them, and the sign-off draw is back to 29 of 30 and
-14 of 20 (runs/signoff-bench-rerun.txt).
+The mutants of the earlier draws in the pending buffer (5, 98 and 99 of
+the sign-off draw of run 32, and 4, 10, 21 and 108 of its second draw) are
+caught by ``displace``. Those that the new RTL's draws do not hold were
+applied by hand to a copy of the RTL: the refill engine's wait count
+running without a request (97) fails ``refill_bg``, the close engine's
+(24 of the second draw) fails ``evict_bg``, ``displace`` and
+``displace_rate``, and an entry 2 that is never valid (108) fails
+``displace``. The second draw (``--seed 2``, a review draw) leaves only
+103, the spill engine's unit list loaded in every cycle but at start,
+which differs from the design's only in the first cycle of a job.
 
 The netlist runs from random and all-ones starts (R4) are part of the
 sign-off gate-level check, whose state is given in the sign-off record.

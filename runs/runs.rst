@@ -104,6 +104,12 @@ Run   Change                  Netlist       Stage   WNS (ps)   TNS (ns)   Hold  
 31    V7 pads with the grid   cd9d0ac507cd  route   failed     --         --      62        --    --
 32    V7 pads before routing  cd9d0ac507cd  route   +19.9      0          +4.9    46        0     43,056
 32                                          eco     +18.1      0          +9.9    --        0     43,259
+33    final RTL               2f3155d59d0e  groute  +47.3      0          +10.0   7         --    43,329
+33                                          route   +47.0      0          -3.6    4         0     43,329
+33                                          eco     +38.1      0          +12.1   --        0     43,856
+33A   bank selects in strips  2f3155d59d0e  groute  -35.7      --         +10.2   333       --    43,736
+33B   room at bank pins       2f3155d59d0e  groute  +3.1       --         +10.0   86        --    43,303
+33C   channel mouth cap       2f3155d59d0e  groute  +56.9      --         +10.1   34        --    43,208
 ====  ======================  ============  ======  =========  =========  ======  ========  ====  ======
 
 From run 23 on the 92 scan crossings are bounded by the constraints and
@@ -186,4 +192,6 @@ Run   Record                                           Decision
       V7 enclosure, whole sign-off of run 32           between the bump rows, wider M8 and M9, M7
                                                        pads under V7 arrays; run 32 signed off
                                                        (SIGNOFF PASS)
+33    Layout of the final RTL, overflow before         flow's placement kept (4 tracks against 34 to
+      detailed routing                                 333 for three changes at the channel mouth)
 ====  ===============================================  ===============================================
