@@ -192,8 +192,21 @@ the top-level testbench (``+test=NAME``).
 The pending buffer is reached in ordinary traffic since WAIT_LIMIT (F6):
 the runs ``displace`` and ``displace_rate`` set the limit to 1 under a
 full-rate stream with readout, eviction, close and refill running, and
-every other run checks that the reset limit displaces nothing. Two cases
-are still not shown by a failing copy of the RTL:
+every other run checks that the reset limit displaces nothing. The
+displacements that each run made in the sign-off bench of run 33 are
+listed below (read from DISPLACE_COUNT at the end of each run).
+
+==============================================================  =============
+Run                                                             Displacements
+==============================================================  =============
+``displace``                                                    305
+``displace_rate``                                               1,027
+``workload``, ``mixed``, ``evict_bg``, ``refill_bg``,           0
+``backpressure``, ``spill_errors``, ``errors``,
+``mask_roundtrip``, ``reset_core``, ``queues``
+==============================================================  =============
+
+Two cases are still not shown by a failing copy of the RTL:
 
 * F3 with two displacements wanted and one entry free is never reached.
   Two displacements in one cycle happen at most once a run, and a copy of
@@ -221,9 +234,12 @@ not caught:
      - Reason
    * - 27
      - bit 1 of the refill engine's wait count held at 0
-     - the count then never reaches a limit of 3 to 15, so the refill
-       engine never escalates at those limits; the outputs differ only in
-       DISPLACE_COUNT and in timing, and no run sets a limit of 3 to 15
+     - the count then never reaches a limit of 3 to 15. A background
+       request waits at most two cycles while the pending buffer is idle,
+       so the mutant differs only when a refill request waits longer
+       behind the buffer's retries at such a limit, that is after a lower
+       limit has filled the buffer. No run does that, and a run that does
+       and checks DISPLACE_COUNT is open
    * - 95
      - the readout engine stays active after its last beat
      - after the last beat the issue and read counts equal the job's end,

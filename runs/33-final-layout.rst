@@ -126,3 +126,42 @@ The project's checks passed on the first build of run 33: banned cells
 reset check, the floorplan and final checks (48.5% utilization, 5.8% SLVT)
 and the clock report (memory taps within 9.6 ps of their registers). They
 run again beside the whole sign-off run.
+
+5 Whole sign-off run on run 33
+==============================
+
+``make signoff SIGNOFF_FLAGS='--record -j 8'`` ran on run 33, built from a
+clean build folder at commit ``c09df82`` (every stage's DEF equal to that of
+the second build), from 20:07 to 22:33 UTC on 2026-12-21. It ended::
+
+   SIGNOFF PASS xdp_encoder: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+Against run 32 (runs/signoff-run32.txt and runs/signoff-run33.txt):
+
+=========================  ===============  ===============
+Item                       Run 32           Run 33
+=========================  ===============  ===============
+Setup, slow, functional    +39.7 ps         +42.2 ps
+Hold, fast, both modes     +9.2 ps          +11.0 ps
+Port skew, clk, slow       20.8 ps          25.4 ps
+Port skew, fw_clk, slow    4.8 ps           7.2 ps
+IR, VDD and VSS            1.76%, 1.88%     1.74%, 1.88%
+Power, workload, slow      130.9 mW         131.7 mW
+Routing rules, opens,      0, 0, 0          0, 0, 0
+shorts
+Synthesized cells          55,607           56,093
+Coverage, lines and        95.8%, 94.0%     99.5%, 99.1%
+branches
+Mutants, all and control   96.7%, 70.0%     96.7%, 85.0%
+=========================  ===============  ===============
+
+Hold at the fast corner moved up by 1.8 ps with the ECO's new margin. The
+outline goal (die area at most 92,900 um2) passed at 92,846 um2. The
+project's checks passed beside the run: banned cells (0 of 5,217,023
+instances in 11 files), scan shift of 16 chains on the routed netlist, the
+four-state reset check, the floorplan and final checks (48.9% utilization,
+5.5% SLVT, chains of 974 to 975 flops) and the clock report (memories
+within 9.7 ps of their registers). DRC passed on its draw of 194 of the
+die's 968 windows, and gatesim on 24 of 24 items. Timing, power and IR are
+estimates where they rest on the typical-only memory views.

@@ -12,107 +12,114 @@ block is implemented flat on ASAP7 with the product's approved cell list, at
 
 ![Placed layout](doc/layout.png)
 
-The picture is the placed layout of layout runs 30 and 32, which share it
-(runs/runs.rst), drawn by `scripts/picture.py`: the eight banks in two rows
-on the north and south core edges, the lanes and pending buffer in the
-horizontal channel, the spill buffers in the north-east, the readout
-buffers and the pass-through output stage (magenta) on the east edge, and
-the two code tables in the south-west, between the first rows of VDD and
-VSS bumps. Lane 0's registers are blue and lane 1's orange.
+The picture is the placed layout of layout run 33 (runs/runs.rst), drawn
+by `scripts/picture.py`: the eight banks in two rows on the north and south
+core edges, the lanes and pending buffer in the horizontal channel, the
+spill buffers in the north-east, the readout buffers and the pass-through
+output stage (magenta) on the east edge, and the two code tables in the
+south-west, between the first rows of VDD and VSS bumps. Lane 0's
+registers are blue and lane 1's orange.
 
 ## Status
 
-The design is **signed off** at the whole sign-off run of layout run 32:
-`make signoff` with `--record`, at commit `af1448f` (flow of commit
-`a50f370`, netlist `cd9d0ac507cd`), ended **SIGNOFF PASS** with 28 checks
-passed and six not applicable (runs/signoff.rst, runs/signoff-run32.txt,
-runs/signoff.csv). The RTL was frozen at commit `ff2ceeb`, with one later
-change whose reason came from the sign-off crossing check
-(runs/rtl-freeze.rst). The design is laid out flat, so sign-off's timing
-is the flat timing of the whole block.
+The design is **signed off** at the whole sign-off run of layout run 33:
+`make signoff` with `--record`, at commit `c09df82` (netlist
+`2f3155d59d0e`), built from a clean build folder, ended **SIGNOFF PASS**
+with 28 checks passed and six not applicable (runs/signoff.rst,
+runs/signoff-run33.txt, runs/signoff.csv, and the record of run 33). The
+design is laid out flat, so sign-off's timing is the flat timing of the
+whole block.
 
-The checks that passed are lock, design, size, structure, equiv, bench,
-coverage, rtl, crossings, LVS, gatesim, mutants, DRC, placement,
-electrical, parasitics, slack, corners, power, grid, exceptions,
-constrained, clocks, sdc, IR, macros, routing and goals. Not applicable:
-frozen, antenna (the kit has no antenna rules), rebuilt (no committed view
-is listed), levels (no hardened block), faults (none listed) and record
-(the run wrote the figures). Slack is met in both modes at every corner:
-functional setup +39.7 ps at the slow corner and hold +9.2 ps at the fast
-one. IR drops 11.1 mV (1.76%) on VDD and 11.8 mV (1.88%) on VSS, against
-12.6 mV. The routing check found 0 rule violations, 0 opens and 0 shorts
-on the two tilings of the die that it checks (the 194 markers that one
-tiling finds lie on its tiles' seams and move with the tiling: record of
-runs 28 to 32, section 5); DRC passed on its sample of 194 of the die's 968
-windows.
+The RTL was frozen at commit `ff2ceeb`. Three changes followed, each with
+its reason in runs/rtl-freeze.rst: the reset bypass cells of run 25, and
+for issue 10 the WAIT_LIMIT and DISPLACE_COUNT registers (`1740659`) and
+the fixes from their review (`e9ab063`). WAIT_LIMIT (1 to 16 cycles,
+reset value 16) lets firmware give background requests priority over
+incoming updates, and so brings the pending-update buffer into ordinary
+traffic. The buffer now retries its entries in turn. At the reset value the
+arbitration is that of the frozen RTL. The testbench runs `displace` and
+`displace_rate` set the limit to 1 under a full-rate stream with readout,
+eviction, close and refill running: 305 and 1,027 displacements, the stream
+at 2.0 cycles per block with `wr_ready` never low, every stripe against the
+reference model. Every other run checks that the reset limit displaces
+nothing. Two earlier runs were folded into others to stay within twelve
+(`two_stripes` into `mixed`, `reset_fw` into `reset_core`).
+
+The checks that passed are lock, design, size, structure, equiv, rtl,
+bench, coverage, gatesim, mutants, grid, LVS, DRC, crossings, parasitics,
+electrical, slack, corners, placement, macros, power, exceptions,
+constrained, clocks, sdc, IR, routing and goals (the outline goal among
+them: 92,846 um2 against at most 92,900). Not applicable: frozen, antenna
+(the kit has no antenna rules), rebuilt (no committed view is listed),
+levels (no hardened block), faults (none listed) and record (the run wrote
+the figures). Slack is met in both modes at every corner: functional setup
++42.2 ps at the slow corner and hold +11.0 ps at the fast one (+9.2 ps on
+run 32). IR drops 11.0 mV (1.74%) on VDD and 11.9 mV (1.88%) on VSS,
+against 12.6 mV. The routing check found 0 rule violations, 0 opens and 0
+shorts. DRC passed on its sample of 194 of the die's 968 windows.
 
 The project's own checks, run beside sign-off by `make signoff`, pass on
-run 32: banned cells (11 netlists and DEF files), scan shift of all 16
+run 33: banned cells (11 netlists and DEF files), scan shift of all 16
 chains on the routed netlist, the four-state reset check, the floorplan and
-final checks, and the clock report.
-
-After that run the testbench changed, and the RTL and the layout did not:
-the run `refill_bg` (a refill under a full-rate stream, commit `dbf7f46`),
-read-back checks in the `errors` run (`5ca84ac`), which caught a survivor
-of a second mutant draw, and eight RELEASE tries in the same run
-(`cc4bdf5`), which catch mutant 29 by aim and no longer by the cycle in
-which a command lands. The checks that read the bench were run again on
-`cc4bdf5` without the rest (`signoff run --only
-lock,design,bench,coverage,gatesim,mutants,goals`, not a sign-off): all
-seven pass, with 16 of 16 bench runs, 24 of 24 gate-level runs, coverage
-95.8% of lines and 94.0% of branches and the sign-off draw's mutant
-figures (runs/signoff-bench-rerun.txt). For review, DRC and the mutant
-check were also run with `--seed 2`: DRC passes on another 194 windows,
-and the second draw catches 26 of 30 mutants (its bar) and 17 of 20 in
-control logic (runs/mutants-seed2.txt).
+final checks, and the clock report. Clean-clone CI (`.ci/run`) passed 11
+of 11 at `c09df82` in 21 minutes.
 
 Open items (the first in signoff/pending):
 
 * overflow before detailed routing: the route stage starts from a global
-  route that exceeds the adjusted capacity by 46 tracks (run 32), all on
-  edges that still have free tracks, at the west pin edge of bank column 1.
-  The flow accepts up to 60, against the rule of starting detailed routing
-  with none. Detailed routing ends with 0 violations.
-* test weaknesses: the mutant check leaves survivors 5, 95, 96, 97, 98, 99
-  and 104. Mutants 5, 98 and 99 lie in the pending buffer's displacement
-  path, which no run reaches; 95, 96 and 104 change nothing that any input
-  sequence can show, by reasoning (the check's proof was undecided in its
-  time); 97 makes the refill engine escalate, and the displaced updates are
-  then carried correctly. The reasons are given in the review's open
-  points (doc/design_review.rst, section 2). Control mutants stand
-  exactly at the 70% limit in the sign-off draw, and the second draw
-  (`--seed 2`) catches exactly its bar of 26 of 30 over all modules, its
-  four survivors there all in the escalation and displacement path.
-  Group B's write-back lands at exactly the 6-cycle limit.
+  route 4 tracks over the adjusted capacity (run 33; 46 on run 32), on four
+  edges with free tracks at x = 126 um, the west mouth of the horizontal
+  channel beside bank column 1, where the router's rounds stall. Three
+  changes of the placement there (the bank selects held along the pin
+  edges, room kept beside the bank pins, a density cap over the mouth) left
+  333, 86 and 34 tracks, so the flow's placement stays, and the route stage
+  accepts exactly these 4 (60 before). Detailed routing ends with 0
+  violations. The figure moves by tens to hundreds of tracks with small
+  changes of the placement (record of run 33, section 2).
+* test weaknesses: the mutant check's sign-off draw leaves 27, 95, 96 and
+  104, and the second draw (`--seed 2`, a review run on a copy of the same
+  RTL and testbench) 103. Mutant 27 (bit 1 of the refill
+  engine's wait count held at 0) differs from the design only when a refill
+  request waits 3 to 15 cycles at a limit of 3 to 15, which can happen only
+  while the pending buffer drains after a lower limit; no run does that, and
+  a test for it is open. The others change nothing that an input sequence
+  can show, by reasoning (doc/design_review.rst, section 2). Two cases of
+  the review are not shown by a failing copy of the RTL: F3 with two
+  displacements wanted and one entry free, which no run reaches, and R5's
+  wait for the pending entries of a closing slot, whose write-backs land
+  before the pass reaches their rows. DISPLACE_COUNT's hold at 0xFFFF is not
+  simulated. Group B's write-back lands at exactly the 6-cycle limit.
 * the hand-off views (Liberty at SS, TT and FF, LEF abstract, `make views`)
   are built but not compared by sign-off (no `[[rebuilt]]` entry), and the
   Liberty leaves out the exceptions with -through or -to.
 
 Targets against measured results are listed below, each with the run that
-measured it. Every figure is from layout run 32 and its whole sign-off run
-at commit `af1448f`, unless another source is named.
+measured it. Every figure is from layout run 33 and its whole sign-off run
+at commit `c09df82`, unless another source is named.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 0.9375 ns | sign-off +39.7 ps in the functional mode (estimate); flow's extraction +18.1 ps | sign-off slack |
-| Hold at the fast corner | 0 | sign-off +9.2 ps in both modes (estimate); flow's extraction +9.9 ps | sign-off slack |
+| Core clock, setup at the slow corner | 0.9375 ns | sign-off +42.2 ps in the functional mode (estimate); flow's extraction +38.1 ps | sign-off slack |
+| Hold at the fast corner | 0 (issue 10: at least +9.2 ps) | sign-off +11.0 ps in both modes (estimate); flow's extraction +12.1 ps | sign-off slack |
 | Firmware clock | 2.5 ns | met in both modes at every corner (estimate) | sign-off slack |
-| Sustained rate, weight-4 columns | 2.0 cycles per block | 2.0 | sign-off bench and goals |
+| Sustained rate, weight-4 columns | 2.0 cycles per block | 2.0, also at WAIT_LIMIT 1 with readout and eviction running (`displace_rate`) | sign-off bench and goals |
 | Pass-through latency | constant, at most 4 | 3 on every beat | testbench check |
 | Update write-back | at most 6 cycles | 5 (units 0, 1), 6 (units 2, 3) | RTL assertion in the top |
-| Instances | about 48,000 planned | 55,607 synthesized cells (sign-off's count; 53,645 at trial synthesis) | sign-off size; runs/00-trial-synthesis.rst |
-| SLVT share | at most 35% | 0.5% synthesized, 4.1% routed | synthesis report, `make check-final` |
-| Starting utilization | 46% | 45.9% (48.2% routed) | floorplan, `make check-final` |
-| Port registers near the mean clock arrival | 5% of the period (46.9 ps) | clk 20.8 ps (slow), fw_clk 4.8 ps | sign-off clocks |
-| Memory clocks near their registers (R9) | 20 ps | at most 7.7 ps | `make clock-report` |
-| Static IR drop | 2% on VDD and VSS | VDD 1.76% (11.1 mV), VSS 1.88% (11.8 mV) (estimate) | sign-off IR |
-| Power | (reported) | 130.9 mW on the workload at the slow corner (estimate: 112.7 mW of it is the memories' added power) | sign-off power |
-| Scan | 16 chains within 10% | 16 chains of 973 to 974 flops, shift simulation passes on the routed netlist | `make check-final`, `make scan-shift` |
+| Instances | about 48,000 planned | 56,093 synthesized cells (sign-off's count; 53,645 at trial synthesis) | sign-off size; runs/00-trial-synthesis.rst |
+| Outline | die at most 92,900 um2 | 92,846 um2 (430.92 x 215.46 um) | sign-off goals |
+| SLVT share | at most 35% | 5.5% routed | `make check-final` |
+| Starting utilization | 46% | 45.9% (48.9% routed) | floorplan, `make check-final` |
+| Port registers near the mean clock arrival | 5% of the period (46.9 ps) | clk 25.4 ps (slow), fw_clk 7.2 ps | sign-off clocks |
+| Memory clocks near their registers (R9) | 20 ps | at most 9.7 ps | `make clock-report` |
+| Static IR drop | 2% on VDD and VSS | VDD 1.74% (11.0 mV), VSS 1.88% (11.9 mV) (estimate) | sign-off IR |
+| Power | (reported) | 131.7 mW on the workload at the slow corner (estimate: 112.8 mW of it is the memories' added power) (estimate) | sign-off power |
+| Scan | 16 chains within 10% | 16 chains of 974 to 975 flops, shift simulation passes on the routed netlist | `make check-final`, `make scan-shift` |
 | Banned cells | none | none in 11 netlists and DEF files | `make check-layout-cells` |
 | Routing | no violation | 0 rule violations, 0 opens, 0 shorts | sign-off routing |
 | DRC, LVS | no class beyond a stock block's | both pass (DRC on 194 of 968 windows) | sign-off DRC and LVS |
-| Coverage | 90% lines and branches | 95.8% lines, 94.0% branches | sign-off coverage |
-| Mutants | 85% all, 70% control | 96.7% all, 70.0% control | sign-off mutants |
+| Coverage | 90% lines and branches | 99.5% lines, 99.1% branches | sign-off coverage |
+| Mutants | 85% all, 70% control | 96.7% all (29 of 30), 85.0% control (17 of 20) | sign-off mutants |
+
 
 Figures marked as estimates rest on the fakeram macros, whose Liberty is
 typical only: sign-off notes that paths touching them are estimates, and
