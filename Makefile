@@ -90,22 +90,80 @@ $(FINAL_DIR)/$(DESIGN).gds: $(PNR_DIR)/$(FINAL_STAGE)/$(DESIGN).odb flow/gds.py
 finish: $(FINAL_DIR)/$(DESIGN).gds
 
 # ---------------------------------------------------------------- hand-off views
-# Liberty timing models of the routed block at the slow, typical and fast
-# corners, each written in a session of its own, and the LEF abstract. The
-# routed netlist, DEF and GDS stand in $(FINAL_DIR), the extraction in the
-# ECO stage's folder and the constraints in constraints/.
+# Every view of the routed block that integration receives, in
+# $(VIEWS_DIR). The Liberty models are written one corner a session, and
+# the SS session also writes the LEF abstract, both netlists and the block's
+# constraints. The abstract, the models and the pin order are committed in
+# views/, and sign-off's rebuilt check compares them with these.
 VIEW_STAGE   ?= $(FINAL_STAGE)
 VIEW_CORNERS := SS TT FF
 VIEWS_DIR    := $(PNR_DIR)/views
+VIEW_INPUTS  := $(PNR_DIR)/$(VIEW_STAGE)/$(DESIGN).odb $(PNR_DIR)/$(VIEW_STAGE)/$(DESIGN).spef \
+                $(SDC_FILES) flow/views.tcl flow/setup.tcl
+SS_VIEWS     := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v _phys.v .sdc)
+HANDOFF      := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) $(SS_VIEWS) \
+                $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .spef .pins) \
+                $(VIEWS_DIR)/approved_cells.txt $(VIEWS_DIR)/excluded_cells.tsv
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(PNR_DIR)/$(VIEW_STAGE)/$(DESIGN).odb $(SDC_FILES) flow/views.tcl flow/setup.tcl
-	mkdir -p $(@D)
+$(VIEWS_DIR)/inputs.sha256: $(VIEW_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(VIEW_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/inputs.sha256
 	VIEW_CORNER=$* VIEW_STAGE=$(VIEW_STAGE) $(PNR_SCRIPT) flow/views.tcl > $(@D)/$*.log 2>&1 \
 	    || { tail -5 $(@D)/$*.log; rm -f $@; exit 1; }
 	tail -1 $(@D)/$*.log
 
+$(SS_VIEWS): $(VIEWS_DIR)/$(DESIGN)_SS.lib
+
+$(PNR_DIR)/$(VIEW_STAGE)/$(DESIGN).spef: $(PNR_DIR)/$(VIEW_STAGE)/$(DESIGN).odb
+	test -f $@
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).gds
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN).spef: $(VIEWS_DIR)/inputs.sha256
+	cp $(PNR_DIR)/$(VIEW_STAGE)/$(DESIGN).spef $@
+
+$(VIEWS_DIR)/$(DESIGN).pins: $(FINAL_DIR)/$(DESIGN).gds scripts/pin_order.py
+	python3 scripts/pin_order.py $(FINAL_DIR)/$(DESIGN).def $@
+
+$(VIEWS_DIR)/approved_cells.txt $(VIEWS_DIR)/excluded_cells.tsv: $(VIEWS_DIR)/%: $(CELL_APPROVED)
+	@mkdir -p $(@D)
+	cp $(CELL_DIR)/$* $@
+
 .PHONY: views
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+views: $(HANDOFF)
+
+# The committed views from the last build, after a change of the layout
+.PHONY: commit-views
+commit-views: views
+	mkdir -p views
+	cp $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).pins \
+	   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) views/
+
+# ---------------------------------------------------------------- abstract timing
+# Each port group's worst slack at SS and FF, once with the block's timing
+# model in a top of its own and once flat with sign-off's extraction, which
+# a whole sign-off run leaves in its folder.
+ABSTRACT_DIR     := $(PNR_DIR)/abstract_timing
+ABSTRACT_CORNERS := SS FF
+SIGNOFF_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
+
+.PHONY: abstract-timing
+abstract-timing: views
+	mkdir -p $(ABSTRACT_DIR)
+	for corner in $(ABSTRACT_CORNERS); do \
+	    test -f $(SIGNOFF_SPEF_DIR)/$$corner.spef || { echo "abstract-timing: no $(SIGNOFF_SPEF_DIR)/$$corner.spef"; exit 1; }; \
+	    for view in flat abstract; do \
+	        HARNESS_CORNER=$$corner HARNESS_VIEW=$$view HARNESS_DIR=$(ABSTRACT_DIR) HARNESS_VIEWS=$(VIEWS_DIR) \
+	        HARNESS_SPEF=$(SIGNOFF_SPEF_DIR)/$$corner.spef $(PNR_SCRIPT) scripts/abstract_timing.tcl \
+	            > $(ABSTRACT_DIR)/$${view}_$$corner.log 2>&1 || { tail -5 $(ABSTRACT_DIR)/$${view}_$$corner.log; exit 1; }; \
+	        tail -1 $(ABSTRACT_DIR)/$${view}_$$corner.log; \
+	    done; \
+	    cat $(ABSTRACT_DIR)/compare_$$corner.txt; \
+	done
 
 # ---------------------------------------------------------------- checks
 .PHONY: check-floorplan check-final check-layout-cells clock-report early picture
@@ -164,7 +222,7 @@ CHECK_AS_BUILT := $(addprefix -o ,$(SYNTH_NETLIST) $(CELL_APPROVED) \
                     $(FINAL_DIR)/$(DESIGN).gds)
 
 .PHONY: signoff project-checks
-signoff: finish
+signoff: finish views
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1 & signoff_pid=$$!; \
 	failed=""; \
 	for check in $(PROJECT_CHECKS); do \

@@ -83,3 +83,17 @@ scheme = "qualified"
 from   = ["u_regs.rdata"]
 to     = ["u_reg_cdc.reg_rdata"]
 reason = "read data held by the core while the acknowledge is up; the firmware side loads it only after the synchronized acknowledge"
+
+# ---------------------------------------------------------------- hand-off views
+# The views that integration reads directly, committed by make commit-views
+[[rebuilt]]
+committed = "views/xdp_encoder.lef"
+built     = "build/xdp_encoder/views/xdp_encoder.lef"
+
+[[rebuilt]]
+committed = "views/xdp_encoder_*.lib"
+built     = "build/xdp_encoder/views/xdp_encoder_*.lib"
+
+[[rebuilt]]
+committed = "views/xdp_encoder.pins"
+built     = "build/xdp_encoder/views/xdp_encoder.pins"
