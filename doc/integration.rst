@@ -1,0 +1,417 @@
+.. ===========================================================================
+.. integration.rst
+.. Hand-off datasheet of xdp_encoder for chip integration
+.. ===========================================================================
+
+=======================
+xdp_encoder integration
+=======================
+
+1 Design
+========
+
+``xdp_encoder`` is the cross-die parity encoder of the SSD controller. It
+passes the host write stream to the flash channel fabric three cycles late,
+accumulates the parity units of each stripe in eight SRAM banks, sends them
+out on a parity port when a stripe is closed, and spills open stripes to DRAM
+over a 256-bit AXI4 master. The block is laid out flat on ASAP7 at 1066.7 MHz
+with 16 SRAM macros (eight fakeram7_256x256, six fakeram7_64x256 and two
+fakeram_32x46). Its outline is 430.92 x 215.46 um, a die area of 92,846 um2
+around a core of 422.28 x 211.14 um. The figures below come from layout run
+33 and its whole sign-off run at commit ``c09df82``, which ended with SIGNOFF
+PASS, unless another source is named.
+
+2 Views
+=======
+
+2.1 Files
+---------
+
+``make views`` writes the views listed below from the routed database to
+``build/xdp_encoder/views/``. Those marked as committed are also kept in
+``views/``, and sign-off's rebuilt check compares them with the ones just
+built.
+
+=====================  =========  ============================================
+File                   Committed  Contents
+=====================  =========  ============================================
+xdp_encoder.lef        yes        LEF abstract
+xdp_encoder_SS.lib     yes        Liberty timing model, slow corner
+xdp_encoder_TT.lib     yes        Liberty timing model, typical corner
+xdp_encoder_FF.lib     yes        Liberty timing model, fast corner
+xdp_encoder.pins       yes        Pin order, generated from the routed DEF by
+                                  ``scripts/pin_order.py``
+xdp_encoder.gds        no         Layout. The memories have no layout and are
+                                  black boxes, taken as their LEF.
+xdp_encoder.v          no         Routed netlist without physical-only cells
+                                  (fill and tap cells left out)
+xdp_encoder_phys.v     no         Routed netlist with the fill and tap cells
+xdp_encoder.spef       no         The flow's extraction of the routed block,
+                                  one set of RC rules for all corners
+xdp_encoder.sdc        no         Functional-mode constraints of the block as
+                                  the top uses them, without port driving
+                                  cells
+=====================  =========  ============================================
+
+Each Liberty corner is written in a separate session, because a model
+written with several corners loaded carries the slow corner's
+clock-to-output into the fast one and hides hold misses at the next level.
+The models cover the functional mode only, with ``scan_mode`` and
+``scan_en`` at 0. They are written without port driving cells, which the top
+supplies, and their arcs start at the clock pins, so they include the
+block's insertion delay (section 5).
+
+2.2 Cell list
+-------------
+
+The block contains only cells of the approved list. ``scripts/cell_list.tcl``
+reads the kit's installed Liberty and writes ``build/cells/approved_cells.txt``
+and ``build/cells/excluded_cells.tsv``, which names each excluded cell with
+the rule that removed it. The rules are listed below.
+
+=======  ==================================================  =====
+Rule     Cells removed                                       Cells
+=======  ==================================================  =====
+xp33     single-fin cells of one-third drive                 120
+term3    AOI and OAI gates with a three-input term           80
+adder    full adders and majority gates                      16
+=======  ==================================================  =====
+
+Of the 835 cells read, 687 are approved and 148 excluded, some of them by
+two rules. Beside the whole sign-off run, the cell check found none of the
+5,217,023 instances in the flow's 11 netlists and DEF files outside the list.
+
+3 Pins
+======
+
+The 1,153 signal pins stand on the die edge, on M4 on the west and east
+edges and on M5 on the north and south edges, on the sides that the
+floorplan gives them (xdp_encoder floorplan, section 5). VDD and VSS are the
+M9 straps (section 8). The groups are listed below with the stretch that
+they occupy in the routed DEF of run 33, in microns from the die origin.
+The pins are placed again within their stretches after global placement and
+after scan stitching, so positions move between layout runs.
+``views/xdp_encoder.pins`` gives the full order.
+
+==================  ===  ===  =====  =====  ===========================
+Ports               In   Out  Side   Layer  Stretch (um)
+==================  ===  ===  =====  =====  ===========================
+``wr_*``            137  1    West   M4     y = 77.8 to 127.9
+``pt_*``            1    137  East   M4     y = 98.6 to 126.9
+``pr_*``            1    134  East   M4     y = 2.2 to 95.9
+``axi_*``           266  358  North  M5     x = 263.3 to 397.3
+``reg_*``           46   34   South  M5     x = 0.8 to 49.7
+``clk``             1    0    South  M5     x = 161.6
+``fw_clk``          1    0    South  M5     x = 42.8
+``fw_rst_n``        1    0    South  M5     x = 45.6
+``scan_mode``       1    0    South  M5     x = 47.2
+``rst_n``           1    0    South  M5     x = 47.4
+``scan_en``         1    0    South  M5     x = 226.8
+``scan_in``         16   0    South  M5     x = 44.1 to 409.4
+``scan_out``        0    16   South  M5     x = 273.8 to 275.5
+==================  ===  ===  =====  =====  ===========================
+
+4 Port budgets
+==============
+
+4.1 Functional mode
+-------------------
+
+The budgets are counted from the mean arrival of the clock at the block's
+registers, at each corner, and not from the clock pin. An input budget is
+the time after that arrival by which the top must present the data at the
+pin. An output budget is the time that the top may take from the pin to its
+capturing register, setup included. A minimum of 0 means that an input may
+change only after the mean arrival, and that the top's hold requirement at
+an output is taken as 0 from the same instant. Sign-off drives the inputs
+with BUFx2_ASAP7_75t_R and loads the ports with 5 fF, so the top must drive
+the inputs at least as strongly and load the outputs with no more.
+
+The functional budgets are listed below, in ps.
+
+==============  ======  =========  =========  ==========  ==========
+Ports           Clock   Input max  Input min  Output max  Output min
+==============  ======  =========  =========  ==========  ==========
+``wr_*``        clk     420        0          420         0
+``pt_*``        clk     470        0          470         0
+``pr_*``        clk     470        0          470         0
+``axi_*``       clk     375        0          375         0
+``reg_*``       fw_clk  1,300      0          1,300       0
+``rst_n``       clk     0          0
+``fw_rst_n``    fw_clk  0          0
+==============  ======  =========  =========  ==========  ==========
+
+The resets are timed only into their synchronizers (section 6). In the
+functional mode the chip's test controller must hold ``scan_mode``,
+``scan_en`` and ``scan_in`` at 0, because the block's constraints take them
+as constant. ``scan_out`` then stays at 0 and has no budget.
+
+4.2 Scan mode
+-------------
+
+In scan shift both clock ports run at 10 ns, and each port has a budget of
+4,000 ps at most and 0 at least. ``scan_in`` is timed on ``clk`` and
+``scan_out`` on both clocks. The register port and ``fw_rst_n`` are timed on
+``fw_clk``, and the remaining ports other than the clocks on ``clk``.
+
+5 Clocks
+========
+
+``clk`` is the core and AXI4 clock and the clock of the DRAM controller's
+port, with a period of 937.5 ps (1066.67 MHz). ``fw_clk`` is the firmware
+clock, 2.5 ns (400 MHz), and is asynchronous to ``clk``. The two domains meet
+only in the register port crossing, through two-stage synchronizers inside
+the block, so the top needs no phase relation between them in the functional
+mode. The setup uncertainty is 30 ps on ``clk`` and 75 ps on ``fw_clk``, and
+the hold uncertainty 8 ps on both. Scan shift runs both clocks at 10 ns with
+30 ps and 8 ps. Cell and net delays are derated by 5% early and late, and
+the memories by 10% because their timing views are typical only.
+
+Each clock has a separate tree, and each memory's clock pin is tied into
+the register tree within 20 ps of the registers around it (at most 9.7 ps).
+The top balances its clocks against the block's mean insertion delay, listed
+below from the whole sign-off run. Port skew is the largest distance of a
+port register's clock arrival from the mean, over the 1,041 port registers
+of ``clk`` and the 81 of ``fw_clk``. Its limit is 5% of the period or 30 ps,
+whichever is wider.
+
+======  ======  ================  ===============  ============
+Clock   Corner  Mean arrival at   Port skew (ps)   Limit (ps)
+                registers (ps)
+======  ======  ================  ===============  ============
+clk     SS      400.5             25.4             46.9
+clk     TT      300.3             20.2             46.9
+clk     FF      244.6             17.5             46.9
+fw_clk  SS      172.1             7.2              125.0
+fw_clk  TT      124.6             4.4              125.0
+fw_clk  FF      98.0              3.3              125.0
+======  ======  ================  ===============  ============
+
+The port paths were signed off with each register at its actual arrival, so
+the spread in the table is already paid inside the block. The flow's clock
+report, on its own extraction, puts the mean of ``clk`` at 398.1 ps (slow)
+and 242.3 ps (fast), and that of ``fw_clk`` at 171.0 and 97.3 ps.
+
+6 Resets
+========
+
+``rst_n`` resets the core domain and the AXI4 interface, and ``fw_rst_n``
+the firmware domain. Both are active low and asynchronous, and each enters a
+three-stage synchronizer (``xdp_reset_sync``) that acts on its clock for
+assertion and release, so the clock must run while the reset is low. The
+second stage resets the registers that drive the handshake outputs, and the
+third stage the rest of the domain one cycle later. The ports of a domain
+see its reset two edges after the reset input is sampled low and the logic
+behind them one edge later. Release follows in the same order. A reset
+pulse must last at least four cycles of its clock (xdp_encoder interface,
+section 7). ``rst_n`` is the AXI4 interface's ARESETn, and the DRAM
+controller's port for this master must be reset with it (section 2.5 there).
+
+The effect of each reset asserted alone is listed below (xdp_encoder
+interface, sections 3, 6 and 8).
+
+============  ==============================================================
+Reset alone   Effect
+============  ==============================================================
+``rst_n``     Handshake outputs fall one cycle before the core logic is
+              reset, so no transfer completes into logic in reset. The slots
+              go to IDLE with their written bits and masks cleared, and AXI4
+              bursts end at both ends. Table and bank contents stay but are
+              not trusted. The registers reset to zero except ID and
+              WAIT_LIMIT (16). ``reg_irq`` is low while the core domain is in
+              reset. A register request that is up during the reset is
+              executed once after it ends, and one acknowledged just before
+              it is not executed again.
+``fw_rst_n``  The register port returns to idle, and ``reg_ack`` and
+              ``reg_irq`` fall. The firmware side waits four ``fw_clk``
+              cycles, and then until the core has dropped its acknowledge,
+              before it takes a new request. A request that the core has
+              executed stays executed. The core domain is unaffected.
+============  ==============================================================
+
+Each reset pin is timed only to the first stage of its synchronizer, with
+the wire bounded to 937.5 ps and no hold check. With ``scan_mode`` at 1 the
+synchronizers are bypassed and the tester's resets reach the registers
+directly.
+
+7 Scan
+======
+
+All flip-flops except the six of the two reset synchronizers lie on 16
+chains, 15,597 scan flops in total. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``. Shift needs ``scan_mode`` and ``scan_en`` at 1 and both
+clock ports driven from one 10 ns source, because one chain crosses from
+``clk`` to ``fw_clk``. ``scan_en`` also holds the clock gates open.
+
+The ASAP7 scan flops (SDFHx1 to SDFHx3) have only the inverted output QN,
+which feeds the next flop's scan input. Each flop therefore inverts, and a
+chain of an odd length returns its input inverted. The ``fw_clk`` flops
+stand at the tail of chain 15 behind the lockup latch ``scan_lockup_15``
+(DLLx1), which takes the clock of the last ``clk`` flop and is open while
+that clock is low. Each chain ends in an AND gate with ``scan_en``, so
+``scan_out`` is 0 whenever ``scan_en`` is 0. The chains are listed below as
+traced on the routed netlist of run 33.
+
+=========  =====  =======  =================  ==============
+Chains     Flops  Inverts  Clocks             Lockup latch
+=========  =====  =======  =================  ==============
+0 to 12    975    yes      clk                none
+13, 14     974    no       clk                none
+15         974    no       clk, then fw_clk   scan_lockup_15
+=========  =====  =======  =================  ==============
+
+The shift simulation of the routed netlist passed on all 16 chains in 1,009
+cycles. The Liberty models hold no scan arcs, so the top times shift against
+the budgets of section 4.2 or on the routed netlist with its SPEF.
+
+8 Power
+=======
+
+The block has no ring. Its VDD and VSS pins are the M9 straps of its grid,
+on which the top lands its bumps. The grid is listed below (xdp_encoder
+floorplan, section 6.1).
+
+======  ==========  ========  =============================  ================
+Layer   Direction   Width     Pitch                          Use
+======  ==========  ========  =============================  ================
+M1, M2  horizontal  0.018 um  0.27 um, nets alternating      rails
+M5      vertical    0.120 um  10.0 um per net, VSS midway    risers
+M8      horizontal  0.800 um  2.70 um per net, VSS midway    mesh
+M9      vertical    2.000 um  10.0 um per net, VSS midway    straps and pins
+======  ==========  ========  =============================  ================
+
+The 42 VDD straps are centred at x = 15.82 um and then at 10 um steps up to
+425.82 um, and the 41 VSS straps 5 um east of them. Each runs the height of
+the core, 3 um from its neighbours. The M8 straps are centred on rails of
+their net, 0.55 um apart.
+
+The IR figure assumes a bump array of 50 um pitch in x and y for each net,
+the VSS array offset by 25 um in both, so that each bump lands on a strap of
+its net. The first VDD column stands on the westmost VDD strap, and the
+first row lies half the leftover height (215.46 - 200 um) plus a quarter
+pitch above the die origin. Each 16 um bump pad is modelled by five feed
+points 4 um apart along the strap under it. ``flow/pdn.tcl`` computes them
+from the outline and the straps and writes them to
+``signoff/xdp_encoder.power.toml``. The bumps are listed below in microns.
+
+=====  ==========================  ============================  =====  ======
+Net    Bump columns (x)            Bump rows (y)                 Bumps  Points
+=====  ==========================  ============================  =====  ======
+VDD    15.82 to 415.82, 9 columns  20.23, 70.23, 120.23, 170.23  36     180
+VSS    40.82 to 390.82, 8 columns  45.23, 95.23, 145.23, 195.23  32     160
+=====  ==========================  ============================  =====  ======
+
+The static drop at the slow corner, against a limit of 2% of 0.63 V
+(12.6 mV) on each net, is listed below.
+
+=====  =======  =====  ============================================
+Net    Drop     Share  Worst point
+=====  =======  =====  ============================================
+VDD    11.0 mV  1.74%  a cell on the north edge (299.9, 213.0 um)
+VSS    11.9 mV  1.88%  the lower code table (27.4, 27.0 um)
+=====  =======  =====  ============================================
+
+The analysis takes the supplies as ideal at the feed points. The drop in
+the bumps, the package and the top's grid adds to the block's figure.
+
+9 Routing over the block
+========================
+
+Signals inside the block are routed on M2 to M7, and sign-off allows no
+signal above M7 and no supply above M9. M8 and M9 carry only VDD and VSS.
+The LEF abstract holds obstructions on M1 to M9 as drawn, so the block's
+wires, vias and grid block the top on all layers.
+
+The top should not route over the block except where the abstract leaves M8
+or M9 free, and must keep its shapes out of the obstructions. Wires of the
+top over the block are not in the block's extraction. The floorplan document
+defines no halo around the block, and the block's figures assume none. The
+die includes core margins of 4.32 um on the west and east and 2.16 um on the
+north and south, and the pins stand on the die edge.
+
+10 Margins at the boundary
+==========================
+
+The port slacks and the worst internal hold of the whole sign-off run are
+listed below. The setup figures are those of the functional mode, and hold
+and output hold are the same in both modes.
+
+======================  ======  ==========  ================================
+Check                   Corner  Slack (ps)  Worst path
+======================  ======  ==========  ================================
+Setup                   SS      +42.2       ``pt_ready`` to the pass-through
+                                            skid count
+Output setup            SS      +127.7      pass-through beat register to
+                                            ``pt_data[27]``
+Hold                    FF      +11.0       between two pass-through skid
+                                            registers, scan input
+Output hold             SS      +124.7      ``reg_irq``
+Output hold             TT      +81.8       ``reg_irq``
+Output hold             FF      +57.0       ``reg_irq``
+======================  ======  ==========  ================================
+
+The worst setup path of the block starts at ``pt_ready``, so its budget of
+470 ps has only 42.2 ps to spare at the slow corner. The output hold slack
+is the margin that the top can spend on skew between the block's mean clock
+arrival and the top's capturing registers.
+
+11 Exceptions the top must add
+==============================
+
+The Liberty models leave out the exceptions that the functional constraints
+give with -through or -to. Those that the top must add are listed below.
+
+.. exceptions-table
+
+12 Abstract timing against flat timing
+======================================
+
+The timing of the block through its Liberty models and abstract is compared
+below with the flat timing of the routed block.
+
+.. abstract-timing-table
+
+13 Estimates
+============
+
+The memories are fakeram macros with typical-only Liberty views. Timing at
+the slow and fast corners through the memories rests on those views with the
+doubled derate, and sign-off marks the paths that touch them as estimates.
+The power of the memories is only what their Liberty and the memory powers
+of the block's limits state, so power and IR drop are estimates too. The
+block draws 131.7 mW on the workload at the slow corner, 112.8 mW of it in
+the memories. The memories have no layout and are black boxes in the GDS,
+in DRC and in LVS, taken as their LEF pins.
+
+14 What was run
+===============
+
+The source of each group of figures, and what it did not cover, is listed
+below. The views and the abstract timing come from the release run, which
+sections 11 and 12 name.
+
+============  ===================================  ================================
+Figures       Run                                  Not run or left out
+============  ===================================  ================================
+Layout        layout run 33, routed DEF (outline,  nothing left out
+              pins, grid, bumps)
+Timing        whole sign-off at ``c09df82``, both  one set of RC rules serves the
+              modes, SS, TT and FF                 slow and fast corners
+Clocks        whole sign-off, and the flow's       nothing left out
+              clock report on run 33
+IR drop       whole sign-off, static               dynamic drop, package, top grid
+Power         whole sign-off, workload at SS       glitch power (activity from a
+                                                   run without cell delays)
+DRC           whole sign-off, 194 of the die's     memories, and 94,455 markers in
+              968 windows                          11 rules that stock blocks break
+                                                   too
+LVS           whole sign-off, metal and vias       device extraction (the kit has
+              traced to the cells' pins            no LVS deck), memories
+Equivalence   whole sign-off                       ``scan_en`` at 1, ``scan_out``
+Scan          shift simulation of the routed       capture
+              netlist, 16 chains
+Crossings     whole sign-off                       scan mode
+Antenna       not applicable                       the kit has no antenna rules
+Views         release run (sections 11 and 12)     rebuilt check at ``c09df82``,
+                                                   where no view was listed
+============  ===================================  ================================
