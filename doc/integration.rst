@@ -319,15 +319,17 @@ the bumps, the package and the top's grid adds to the block's figure.
 
 Signals inside the block are routed on M2 to M7, and sign-off allows no
 signal above M7 and no supply above M9. M8 and M9 carry only VDD and VSS.
-The LEF abstract holds obstructions on M1 to M9 as drawn, so the block's
-wires, vias and grid block the top on all layers.
+The LEF abstract obstructs M1 to M8 over the whole core, because the M8 mesh
+leaves no track free between its straps. On M9 it holds only the straps, so
+the 3 um gaps between them are the only room that the top has over the
+block, away from its bump pads. Wires of the top there are not in the
+block's extraction, and the top must count their coupling to the straps
+itself.
 
-The top should not route over the block except where the abstract leaves M8
-or M9 free, and must keep its shapes out of the obstructions. Wires of the
-top over the block are not in the block's extraction. The floorplan document
-defines no halo around the block, and the block's figures assume none. The
-die includes core margins of 4.32 um on the west and east and 2.16 um on the
-north and south, and the pins stand on the die edge.
+The floorplan document defines no halo around the block, and the block's
+figures assume none. The die includes core margins of 4.32 um on the west
+and east and 2.16 um on the north and south, and the pins stand on the die
+edge.
 
 10 Margins at the boundary
 ==========================
@@ -361,15 +363,113 @@ arrival and the top's capturing registers.
 The Liberty models leave out the exceptions that the functional constraints
 give with -through or -to. Those that the top must add are listed below.
 
-.. exceptions-table
+The functional constraints give the exceptions below with -to. A timing
+model holds only paths from and to the block's pins, so it keeps none of
+them. Those that end on the reset synchronizers change what the model says
+about a pin, and the top must add them again. The others lie between
+registers inside the block and do not reach a pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Exception in the block
+     - What the model holds
+     - What the top must add
+   * - Max delay of 937.5 ps, clock latency ignored, and no hold check, from
+       ``rst_n`` and ``fw_rst_n`` to the first stage of their synchronizers
+     - a setup and a hold check of ``rst_n`` on ``clk`` and of ``fw_rst_n``
+       on ``fw_clk``, counted from the block's insertion delay
+     - ``set_false_path -hold`` to the block's ``rst_n`` and ``fw_rst_n``,
+       and a max delay on its reset wires (below)
+   * - Max delay of 937.5 ps and no hold check to the first stages of the
+       register port synchronizers, from the held request fields to ``clk``,
+       from ``clk`` to the read-data copy, and from the scan lockup latch to
+       ``fw_clk``
+     - nothing (inside the block)
+     - nothing
+   * - Case analysis 0 on ``scan_mode``, ``scan_en`` and ``scan_in``
+     - no arc on the scan ports
+     - the same case analysis in the functional mode, and scan timed on the
+       netlist (section 7)
+
+The model's setup check on the resets is looser than the block's own bound,
+because it subtracts the clock insertion delay: in the abstract timing
+harness (section 12) it reads +505.1 ps for ``rst_n`` at SS where the flat
+timing reads +148.5 ps. Inside the block the wire from ``rst_n`` to its
+synchronizer takes 307.3 ps at SS, and 325.9 ps with the flop's setup, and
+that of ``fw_rst_n`` 138.7 ps and 141.7 ps. The top must therefore bring a
+reset edge to ``rst_n`` within 611 ps, and to ``fw_rst_n`` within 795 ps,
+of the launching edge at its source, clock latency ignored
+(``set_max_delay -ignore_clock_latency``), so that the whole wire stays
+within one core cycle.
 
 12 Abstract timing against flat timing
 ======================================
 
-The timing of the block through its Liberty models and abstract is compared
-below with the flat timing of the routed block.
+``make abstract-timing`` times the block twice at SS and FF. Flat, it
+reads the routed netlist with sign-off's extraction of that corner and the
+functional constraints as sign-off reads them. On the model, it builds a top
+that holds only the block's Liberty model, with every pin joined to a top
+port of the same name, drives and loads the ports as sign-off does, and
+applies each budget of the block's constraints from the same reference
+register, whose early and late clock arrivals the flat run measures. The
+top's clocks are propagated into the model, which carries the block's
+insertion delay. The top adds the reset's missing hold exception
+(section 11) and nothing else.
 
-.. abstract-timing-table
+The worst slack of each port group, in ps, is listed below for the model
+and for flat timing, with their difference (model minus flat). The figures
+come from ``make abstract-timing`` on layout run 33, with the views of
+``make views`` at commit ``ffbceac`` and the extraction of the whole sign-off
+run at ``c09df82``.
+
+==========  ====  =====  ========  ========  ========  ========  ========  ========
+Ports       Dir.  Check  SS model  SS flat   SS diff.  FF model  FF flat   FF diff.
+==========  ====  =====  ========  ========  ========  ========  ========  ========
+``wr_*``    in    setup    +157.2    +155.2      +2.0    +330.6    +330.9      -0.3
+``wr_*``    in    hold      +86.4     +77.7      +8.7     +32.4     +26.6      +5.8
+``wr_*``    out   setup    +122.8    +113.5      +9.3    +284.3    +270.0     +14.3
+``wr_*``    out   hold     +269.5    +250.5     +19.0    +147.6    +130.0     +17.6
+``pt_*``    in    setup     +37.5     +41.3      -3.8    +214.7    +217.8      -3.1
+``pt_*``    in    hold     +111.2    +100.7     +10.5     +53.0     +46.8      +6.2
+``pt_*``    out   setup     +96.8    +100.1      -3.3    +292.0    +279.7     +12.3
+``pt_*``    out   hold     +129.5    +132.0      -2.5     +49.7     +40.0      +9.7
+``pr_*``    in    setup     +84.3     +83.2      +1.1    +245.5    +248.0      -2.5
+``pr_*``    in    hold     +129.5    +118.0     +11.5     +51.1     +45.1      +6.0
+``pr_*``    out   setup    +106.3    +103.4      +2.9    +289.0    +276.5     +12.5
+``pr_*``    out   hold     +117.7    +117.1      +0.6     +46.6     +37.0      +9.6
+``axi_*``   in    setup     +79.5     +83.9      -4.4    +294.2    +297.2      -3.0
+``axi_*``   in    hold      +65.4     +58.0      +7.4     +25.5     +21.3      +4.2
+``axi_*``   out   setup    +168.8    +156.6     +12.2    +363.2    +347.8     +15.4
+``axi_*``   out   hold     +114.4    +121.3      -6.9     +48.8     +37.1     +11.7
+``reg_*``   in    setup    +541.0    +549.8      -8.8    +848.2    +851.3      -3.1
+``reg_*``   in    hold      +52.1     +48.5      +3.6     +21.3     +20.1      +1.2
+``reg_*``   out   setup    +906.8    +910.1      -3.3   +1023.2   +1024.2      -1.0
+``reg_*``   out   hold     +114.6    +118.7      -4.1     +51.3     +56.7      -5.4
+resets      in    setup    +505.1    +148.5    +356.6    +733.2    +519.5    +213.7
+==========  ====  =====  ========  ========  ========  ========  ========  ========
+
+On the data ports the model is within 8.8 ps of flat timing on the
+pessimistic side and within 19.0 ps on the optimistic side. It is
+optimistic on hold by up to 19.0 ps at SS and 17.6 ps at FF, on the
+``wr_*`` outputs. Part of that is the extraction: the views are written
+from the flow's own extraction, while flat timing reads sign-off's. With the
+flow's extraction on both sides the model stays within 14.6 ps on setup and
+10.0 ps on hold. The top must therefore keep 20 ps of hold margin at the
+block's ports beyond what the model reports, or sign off hold on the routed
+netlist with its SPEF. The reset row shows the max delay that the model
+leaves out (section 11).
+
+Sign-off's own worst port figures are +42.2 ps of input setup at
+``pt_ready`` and +127.7 ps of output setup at ``pt_data[27]`` at SS, and
++57.0 ps of output hold at ``reg_irq`` at FF. The flat harness gives +41.3,
++100.1 and +37.0 ps (on ``pr_slot``) for the same checks. The difference is
+the budgets' reference register: sign-off's timer and the router's each
+take a register nearest the mean clock arrival, but not the same one, and
+their early and late arrivals differ by up to 61 ps at SS. The budgets of
+section 4 are met with either reference, and the model read against either
+is at least as pessimistic as sign-off on these three checks.
 
 13 Estimates
 ============
@@ -387,8 +487,8 @@ in DRC and in LVS, taken as their LEF pins.
 ===============
 
 The source of each group of figures, and what it did not cover, is listed
-below. The views and the abstract timing come from the release run, which
-sections 11 and 12 name.
+below. The views and the abstract timing come from ``make views`` and
+``make abstract-timing`` on layout run 33 at commit ``ffbceac``.
 
 ============  ===================================  ================================
 Figures       Run                                  Not run or left out
@@ -412,6 +512,7 @@ Scan          shift simulation of the routed       capture
               netlist, 16 chains
 Crossings     whole sign-off                       scan mode
 Antenna       not applicable                       the kit has no antenna rules
-Views         release run (sections 11 and 12)     rebuilt check at ``c09df82``,
-                                                   where no view was listed
+Views         ``make views`` on run 33 at          abstract timing of the scan mode
+              ``ffbceac``; abstract timing;        (the models are functional only)
+              rebuilt check of sign-off
 ============  ===================================  ================================
