@@ -20,7 +20,52 @@ output stage (magenta) on the east edge, and the two code tables in the
 south-west, between the first rows of VDD and VSS bumps. Lane 0's
 registers are blue and lane 1's orange.
 
+## Targets
+
+Targets against measured results are listed below, each with the run that
+measured it. Every figure is from layout run 33 and its whole sign-off run
+at commit `c09df82`, unless another source is named.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Core clock, setup at the slow corner | 0.9375 ns | sign-off +42.2 ps in the functional mode (estimate); flow's extraction +38.1 ps | sign-off slack |
+| Hold at the fast corner | 0 (issue 10: at least +9.2 ps) | sign-off +11.0 ps in both modes (estimate); flow's extraction +12.1 ps | sign-off slack |
+| Firmware clock | 2.5 ns | met in both modes at every corner (estimate) | sign-off slack |
+| Sustained rate, weight-4 columns | 2.0 cycles per block | 2.0, also at WAIT_LIMIT 1 with readout and eviction running (`displace_rate`) | sign-off bench and goals |
+| Pass-through latency | constant, at most 4 | 3 on every beat | testbench check |
+| Update write-back | at most 6 cycles | 5 (units 0, 1), 6 (units 2, 3) | RTL assertion in the top |
+| Instances | about 48,000 planned | 56,093 synthesized cells (sign-off's count; 53,645 at trial synthesis) | sign-off size; runs/00-trial-synthesis.rst |
+| Outline | die at most 92,900 um2 | 92,846 um2 (430.92 x 215.46 um) | sign-off goals |
+| SLVT share | at most 35% | 5.5% routed | `make check-final` |
+| Starting utilization | 46% | 45.9% (48.9% routed) | floorplan, `make check-final` |
+| Port registers near the mean clock arrival | 5% of the period: clk 46.9 ps, fw_clk 125 ps | clk 25.4 ps (slow), fw_clk 7.2 ps | sign-off clocks |
+| Memory clocks near their registers (R9) | 20 ps | at most 9.7 ps | `make clock-report` |
+| Static IR drop | 2% on VDD and VSS | VDD 1.74% (11.0 mV), VSS 1.88% (11.9 mV) (estimate) | sign-off IR |
+| Power | (reported) | 131.7 mW on the workload at the slow corner (estimate; 112.8 mW of it is the memories' added power) | sign-off power |
+| Scan | 16 chains within 10% | 16 chains of 974 to 975 flops, shift simulation passes on the routed netlist | `make check-final`, `make scan-shift` |
+| Banned cells | none | none in 11 netlists and DEF files | `make check-layout-cells` |
+| Routing | no violation | 0 rule violations, 0 opens, 0 shorts | sign-off routing |
+| DRC, LVS | no class beyond a stock block's | both pass (DRC on 194 of 968 windows) | sign-off DRC and LVS |
+| Coverage | 90% lines and branches | 99.5% lines, 99.1% branches | sign-off coverage |
+| Mutants | 85% all, 70% control | 96.7% all (29 of 30), 85.0% control (17 of 20) | sign-off mutants |
+| Hand-off views | rebuilt from the committed files | LEF abstract, Liberty at SS, TT and FF and pin order equal to the committed ones (5 of 5) | sign-off rebuilt (`--only`) on run 33 at `ffbceac` |
+| Timing model against flat timing | (reported) | port groups within -8.8 to +19.0 ps at SS and FF | `make abstract-timing`, doc/integration.rst section 12 |
+
+
+Figures marked as estimates rest on the fakeram macros, whose Liberty is
+typical only: sign-off notes that paths touching them are estimates, and
+their power is what Liberty and the added macro power state.
+
 ## Status
+
+Hand-off: `make views` builds every view of the routed block (GDS, both
+routed netlists, SPEF, the block's constraints, the LEF abstract, Liberty
+models at SS, TT and FF and the pin order) in `build/xdp_encoder/views/`.
+The LEF abstract, the three models and the pin order are committed in
+`views/`, and sign-off's rebuilt check compares them with the ones just
+built. doc/integration.rst is the datasheet for the controller's top-level
+team. Release 1.0 is run from a clean checkout (runs/release-1.0.rst, once
+recorded).
 
 The design is **signed off** at the whole sign-off run of layout run 33:
 `make signoff` with `--record`, at commit `c09df82` (netlist
@@ -89,41 +134,12 @@ Open items (the first in signoff/pending):
   wait for the pending entries of a closing slot, whose write-backs land
   before the pass reaches their rows. DISPLACE_COUNT's hold at 0xFFFF is not
   simulated. Group B's write-back lands at exactly the 6-cycle limit.
-* the hand-off views (Liberty at SS, TT and FF, LEF abstract, `make views`)
-  are built but not compared by sign-off (no `[[rebuilt]]` entry), and the
-  Liberty leaves out the exceptions with -through or -to.
-
-Targets against measured results are listed below, each with the run that
-measured it. Every figure is from layout run 33 and its whole sign-off run
-at commit `c09df82`, unless another source is named.
-
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Core clock, setup at the slow corner | 0.9375 ns | sign-off +42.2 ps in the functional mode (estimate); flow's extraction +38.1 ps | sign-off slack |
-| Hold at the fast corner | 0 (issue 10: at least +9.2 ps) | sign-off +11.0 ps in both modes (estimate); flow's extraction +12.1 ps | sign-off slack |
-| Firmware clock | 2.5 ns | met in both modes at every corner (estimate) | sign-off slack |
-| Sustained rate, weight-4 columns | 2.0 cycles per block | 2.0, also at WAIT_LIMIT 1 with readout and eviction running (`displace_rate`) | sign-off bench and goals |
-| Pass-through latency | constant, at most 4 | 3 on every beat | testbench check |
-| Update write-back | at most 6 cycles | 5 (units 0, 1), 6 (units 2, 3) | RTL assertion in the top |
-| Instances | about 48,000 planned | 56,093 synthesized cells (sign-off's count; 53,645 at trial synthesis) | sign-off size; runs/00-trial-synthesis.rst |
-| Outline | die at most 92,900 um2 | 92,846 um2 (430.92 x 215.46 um) | sign-off goals |
-| SLVT share | at most 35% | 5.5% routed | `make check-final` |
-| Starting utilization | 46% | 45.9% (48.9% routed) | floorplan, `make check-final` |
-| Port registers near the mean clock arrival | 5% of the period (46.9 ps) | clk 25.4 ps (slow), fw_clk 7.2 ps | sign-off clocks |
-| Memory clocks near their registers (R9) | 20 ps | at most 9.7 ps | `make clock-report` |
-| Static IR drop | 2% on VDD and VSS | VDD 1.74% (11.0 mV), VSS 1.88% (11.9 mV) (estimate) | sign-off IR |
-| Power | (reported) | 131.7 mW on the workload at the slow corner (estimate: 112.8 mW of it is the memories' added power) (estimate) | sign-off power |
-| Scan | 16 chains within 10% | 16 chains of 974 to 975 flops, shift simulation passes on the routed netlist | `make check-final`, `make scan-shift` |
-| Banned cells | none | none in 11 netlists and DEF files | `make check-layout-cells` |
-| Routing | no violation | 0 rule violations, 0 opens, 0 shorts | sign-off routing |
-| DRC, LVS | no class beyond a stock block's | both pass (DRC on 194 of 968 windows) | sign-off DRC and LVS |
-| Coverage | 90% lines and branches | 99.5% lines, 99.1% branches | sign-off coverage |
-| Mutants | 85% all, 70% control | 96.7% all (29 of 30), 85.0% control (17 of 20) | sign-off mutants |
-
-
-Figures marked as estimates rest on the fakeram macros, whose Liberty is
-typical only: sign-off notes that paths touching them are estimates, and
-their power is what Liberty and the added macro power state.
+* the Liberty models leave out the exceptions given with -to. Those on the
+  reset synchronizers change what the models say about `rst_n` and
+  `fw_rst_n`, so the top must add a hold exception and a bound on its reset
+  wires (doc/integration.rst, section 11). The models are also up to 19 ps
+  optimistic on hold against flat timing, and the top is asked to keep
+  20 ps of margin there (section 12).
 
 ## Build and test
 
@@ -141,7 +157,9 @@ sign-off of the placed DEF. It ends with a line `N passed, N failed`.
 | `make groute` | global route and congestion map |
 | `make finish` | clock tree, routing, hold ECO, final DEF, netlist and GDS |
 | `make signoff` | the whole sign-off run beside the project's own checks (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv) |
-| `make views` | hand-off views of the routed block: Liberty at SS, TT and FF and the LEF abstract, in `build/xdp_encoder/views/` |
+| `make views` | hand-off views of the routed block in `build/xdp_encoder/views/` (doc/integration.rst, section 2) |
+| `make commit-views` | copies the views that are committed into `views/`, after a change of the layout |
+| `make abstract-timing` | each port group's slack at SS and FF on the timing model and flat (needs a whole sign-off run's extraction) |
 | `make clock-report` | clock arrivals at the port registers and the memories |
 | `make check-floorplan` | floorplan and scan targets of the placed design |
 | `make equiv` | equivalence of a netlist with the RTL |
@@ -165,4 +183,5 @@ Open tools draw the pictures and merge the GDS (KLayout, OpenROAD).
 | [doc/interface.rst](doc/interface.rst) | ports, registers, commands and outcomes where requests meet |
 | [doc/design_review.rst](doc/design_review.rst) | review findings with their fixes and tests |
 | [doc/floorplan.rst](doc/floorplan.rst) | floorplan, channels, pins and power grid |
+| [doc/integration.rst](doc/integration.rst) | hand-off datasheet for the controller's top: views, pins, budgets, clocks, resets, scan, power, exceptions and abstract timing |
 | [runs/runs.rst](runs/runs.rst) | layout runs and their records |
