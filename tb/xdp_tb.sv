@@ -2419,6 +2419,94 @@ module xdp_tb;
   endtask
 
   // ---------------------------------------------------------------- displace
+  task automatic wait_readout_start(int slot, string what);
+    longint start = cycle;
+    while (pr_index[slot] == 0) begin
+      if (cycle - start > 40000) begin
+        fail($sformatf("%s: no parity beat after 40000 cycles", what));
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // The readout of G3 and the refill of E2 walk the units in the same order,
+  // so under a full-rate stream they share a bank pair and leave the refill
+  // no free cycle to spare. The retries of the updates displaced at a wait
+  // limit of 1 then hold refill requests for 3 cycles or more, and the
+  // displacements go on once the limit is raised to 3.
+  task automatic refill_at_raised_limit(stripe e2, bit [27:0] e2_mask);
+    stripe       h0;
+    int unsigned last;
+    int          count;
+    int          start_count;
+    longint      start;
+
+    write_wait_limit(1);
+    axi_ready_percent = 100;
+
+    // H0 takes its first unit alone, so that the retry of every later
+    // update reads its bank
+    h0 = new_stripe("H0", 1207, 0, 6, 4);
+    open_stripe(0, h0);
+    last = send_column(h0, 0);
+    wait_units(last, "first unit of H0");
+    for (int d = 1; d < 6; d++)
+      last = send_column(h0, d, 2);
+
+    // Only the command is left for the first parity beat, so that the
+    // refill starts right behind the readout
+    write_cfg(2, e2.profile, e2.n, e2.m);
+    reg_write(slot_reg(2, SLOT_MASK), 32'(e2_mask));
+    write_spill_address(displace_address[2]);
+    read_displaced(start_count);
+    close_stripe(3);
+    wait_readout_start(3, "readout of G3");
+
+    measure_blocks  = 1'b1;
+    measured_blocks = 0;
+    wr_stall_cycles = 0;
+    gate_open[2]    = 1'b1;
+    command(OP_REFILL, 2);
+    e2.slot        = 2;
+    slot_stripe[2] = e2;
+
+    // limit 1 until the pending buffer has taken four updates
+    start = cycle;
+    do
+      read_displaced(count);
+    while (count < start_count + 4 && cycle - start < 2000);
+    if (count < start_count + 4)
+      fail($sformatf("%0d updates displaced at wait limit 1 under the readout of G3 and the refill of E2, at least 4 expected",
+                     count - start_count));
+
+    // raised limit
+    write_wait_limit(3);
+    read_displaced(start_count);
+    finish_refill(2);
+    read_displaced(count);
+    note($sformatf("refill of E2 at wait limit %0d after limit 1: %0d displacements", wait_limit, count - start_count));
+    if (count == start_count)
+      fail($sformatf("DISPLACE_COUNT stayed at %0d for the rest of the refill of E2 after the wait limit went from 1 to %0d, with the refill behind the readout of G3 and the pending buffer retrying; a request that has waited WAIT_LIMIT cycles takes a lane read's cycle while a pending entry is free (specification section 3.4, interface sections 3.8 and 6)",
+                     count, wait_limit));
+
+    wait_units(last, "H0");
+    measure_blocks = 1'b0;
+    check_full_rate("H0 under the readout of G3 and the refill of E2, wait limit 1 then 3");
+    if (wr_stall_cycles != 0)
+      fail($sformatf("wr_ready low for %0d cycles of a full-rate stream while the wait limit went from 1 to 3; the specification (section 3.4) has ingress never stop for displacement",
+                     wr_stall_cycles));
+
+    // all three stripes against the model
+    settle();
+    check_mask_and_written(0, "H0");
+    close_stripe(0);
+    close_stripe(2);
+    finish_close(3);
+    finish_close(0);
+    finish_close(2);
+  endtask
+
   task automatic run_displace();
     stripe       e1;
     stripe       e2;
@@ -2505,8 +2593,7 @@ module xdp_tb;
       fail($sformatf("%0d updates displaced after the limit went back to %0d", count - start_count, WAIT_LIMIT_RESET));
     finish_evict(2, e2, displace_address[2], mask);
     finish_close(1);
-    close_stripe(3);
-    finish_close(3);
+    refill_at_raised_limit(e2, mask);
     wind_down();
 
     // A core reset restores the limit and clears the count
