@@ -194,12 +194,15 @@ the runs ``displace`` and ``displace_rate`` set the limit to 1 under a
 full-rate stream with readout, eviction, close and refill running, and
 every other run checks that the reset limit displaces nothing. The
 displacements that each run made in the sign-off bench of run 33 are
-listed below (read from DISPLACE_COUNT at the end of each run).
+listed below (read from DISPLACE_COUNT at the end of each run). The
+figure of ``displace`` is that of its extended version (commit
+``0f2de00``), in the partial sign-off run named below; the release bench
+gave 305.
 
 ==============================================================  =============
 Run                                                             Displacements
 ==============================================================  =============
-``displace``                                                    305
+``displace``                                                    333
 ``displace_rate``                                               1,027
 ``workload``, ``mixed``, ``evict_bg``, ``refill_bg``,           0
 ``backpressure``, ``spill_errors``, ``errors``,
@@ -222,8 +225,20 @@ seeds of the bench and the gate-level runs of the sign-off, and are aimed
 with margins of 1 to 10 displacements. DISPLACE_COUNT's hold at 0xFFFF is
 not simulated.
 
-The mutant check's survivors of the sign-off draw and the reason each is
-not caught:
+Mutant 27 of the sign-off draw (bit 1 of the refill engine's wait count
+held at 0, so that the count never reaches a limit of 3 to 15) survived
+release 1.0. Since commit ``0f2de00`` the run ``displace`` fills the
+pending buffer at a wait limit of 1 while the readout of one stripe and the
+refill of another share a bank pair, raises the limit to 3 and requires
+DISPLACE_COUNT to keep growing until the refill ends (13 to 16
+displacements on the design, 0 on the mutant applied by hand). A partial
+sign-off run on that commit (bench, coverage, mutants and gatesim on
+layout run 33) caught 30 of 30 mutants over all modules and 17 of 20 in
+control logic, with lines at 99.5% and branches at 99.1%, and gatesim
+passed 24 of 24. The count is checked to grow, not against a number,
+because the specification gives none for this traffic.
+
+The survivors that remain and the reason each is not caught:
 
 .. list-table::
    :header-rows: 1
@@ -232,14 +247,6 @@ not caught:
    * - Mutant
      - Change
      - Reason
-   * - 27
-     - bit 1 of the refill engine's wait count held at 0
-     - the count then never reaches a limit of 3 to 15. A background
-       request waits at most two cycles while the pending buffer is idle,
-       so the mutant differs only when a refill request waits longer
-       behind the buffer's retries at such a limit, that is after a lower
-       limit has filled the buffer. No run does that, and a run that does
-       and checks DISPLACE_COUNT is open
    * - 95
      - the readout engine stays active after its last beat
      - after the last beat the issue and read counts equal the job's end,
