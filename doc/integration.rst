@@ -514,5 +514,8 @@ Crossings     whole sign-off                       scan mode
 Antenna       not applicable                       the kit has no antenna rules
 Views         ``make views`` on run 33 at          abstract timing of the scan mode
               ``ffbceac``; abstract timing;        (the models are functional only)
-              rebuilt check of sign-off
+              rebuilt check of the release run
+              at ``008ef77`` (5 of 5), whose
+              views and abstract timing equal
+              these
 ============  ===================================  ================================

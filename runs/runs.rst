@@ -194,4 +194,6 @@ Run   Record                                           Decision
                                                        (SIGNOFF PASS)
 33    Layout of the final RTL, overflow before         flow's placement kept (4 tracks against 34 to
       detailed routing                                 333 for three changes at the channel mouth)
+--    Release 1.0 from a clean checkout of             run 33's flow released as 1.0; make signoff
+      ``008ef77``                                      SIGNOFF PASS, --release SIGNOFF PASS
 ====  ===============================================  ===============================================

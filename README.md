@@ -24,7 +24,8 @@ registers are blue and lane 1's orange.
 
 Targets against measured results are listed below, each with the run that
 measured it. Every figure is from layout run 33 and its whole sign-off run
-at commit `c09df82`, unless another source is named.
+at commit `c09df82`, unless another source is named. The release runs at
+`008ef77` gave the same figures.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -58,21 +59,41 @@ their power is what Liberty and the added macro power state.
 
 ## Status
 
+**Release 1.0 is commit `008ef77`.** In a fresh clone of that commit with an
+empty build folder, `make signoff` ended **SIGNOFF PASS**, with 30 checks
+passed and four not applicable, in 3 hours, and its project checks all
+passed. `make views` then found every view built, and `signoff run
+signoff/xdp_encoder.toml --release` ended **SIGNOFF PASS** as well, in 2
+hours 42 minutes (runs/release-1.0.rst, runs/signoff-release-1.0.txt). Every figure of the
+release run equals that of layout run 33's whole sign-off at `c09df82`,
+which the targets table cites. Clean-clone CI passed 11 of 11 at
+`008ef77`.
+
+Both verdicts pass, so every check of sign-off passed at release 1.0. Still
+open at the release, and listed below: the 4 tracks of overflow that
+detailed routing starts from (the pending row, the project's own, which no
+check of sign-off judges), the surviving mutants of the release's draw, and
+the figures that rest on the memories' typical-only views, which are
+estimates.
+
 Hand-off: `make views` builds every view of the routed block (GDS, both
 routed netlists, SPEF, the block's constraints, the LEF abstract, Liberty
 models at SS, TT and FF and the pin order) in `build/xdp_encoder/views/`.
 The LEF abstract, the three models and the pin order are committed in
-`views/`, and sign-off's rebuilt check compares them with the ones just
-built. doc/integration.rst is the datasheet for the controller's top-level
-team. Release 1.0 is run from a clean checkout (runs/release-1.0.rst, once
-recorded).
+`views/`, and sign-off's rebuilt check compared them with those of the
+release build (5 of 5). The cell list is `scripts/cell_list.tcl` with the
+table of excluded cells that it writes. doc/integration.rst is the
+datasheet for the controller's top-level team.
 
-The design is **signed off** at the whole sign-off run of layout run 33:
-`make signoff` with `--record`, at commit `c09df82` (netlist
-`2f3155d59d0e`), built from a clean build folder, ended **SIGNOFF PASS**
-with 28 checks passed and six not applicable (runs/signoff.rst,
-runs/signoff-run33.txt, runs/signoff.csv, and the record of run 33). The
-design is laid out flat, so sign-off's timing is the flat timing of the
+After the release, commit `0f2de00` extends the testbench run `displace`
+so that it catches mutant 27 (section 2 of doc/design_review.rst). A
+partial sign-off run of that commit on layout run 33 (bench, coverage,
+mutants and gatesim, not the whole run) passed with mutants at 30 of 30
+over all modules and 17 of 20 in control logic, and clean-clone CI passed
+11 of 11 at it. The layout, the views and every other check are those of
+release 1.0.
+
+The design is laid out flat, so sign-off's timing is the flat timing of the
 whole block.
 
 The RTL was frozen at commit `ff2ceeb`. Three changes followed, each with
@@ -90,24 +111,24 @@ reference model. Every other run checks that the reset limit displaces
 nothing. Two earlier runs were folded into others to stay within twelve
 (`two_stripes` into `mixed`, `reset_fw` into `reset_core`).
 
-The checks that passed are lock, design, size, structure, equiv, rtl,
-bench, coverage, gatesim, mutants, grid, LVS, DRC, crossings, parasitics,
-electrical, slack, corners, placement, macros, power, exceptions,
-constrained, clocks, sdc, IR, routing and goals (the outline goal among
-them: 92,846 um2 against at most 92,900). Not applicable: frozen, antenna
-(the kit has no antenna rules), rebuilt (no committed view is listed),
-levels (no hardened block), faults (none listed) and record (the run wrote
-the figures). Slack is met in both modes at every corner: functional setup
-+42.2 ps at the slow corner and hold +11.0 ps at the fast one (+9.2 ps on
-run 32). IR drops 11.0 mV (1.74%) on VDD and 11.9 mV (1.88%) on VSS,
-against 12.6 mV. The routing check found 0 rule violations, 0 opens and 0
-shorts. DRC passed on its sample of 194 of the die's 968 windows.
+The checks that passed in the release's `make signoff` are lock (against
+the locked limits), rebuilt, size, design, structure, bench, equiv,
+coverage, rtl, crossings, gatesim, mutants, LVS, grid, DRC, placement,
+parasitics, electrical, slack, corners, macros, constrained, clocks,
+exceptions, sdc, power, IR, routing, goals (the outline goal among them:
+92,846 um2 against at most 92,900) and record. Not applicable: frozen,
+antenna (the kit has no antenna rules), levels (no hardened block) and
+faults (none listed). Slack is met in both modes at every corner:
+functional setup +42.2 ps at the slow corner and hold +11.0 ps at the fast
+one. IR drops 11.0 mV (1.74%) on VDD and 11.9 mV (1.88%) on VSS, against
+12.6 mV. The routing check found 0 rule violations, 0 opens and 0 shorts.
+DRC passed on its sample of 194 of the die's 968 windows.
 
-The project's own checks, run beside sign-off by `make signoff`, pass on
-run 33: banned cells (11 netlists and DEF files), scan shift of all 16
-chains on the routed netlist, the four-state reset check, the floorplan and
-final checks, and the clock report. Clean-clone CI (`.ci/run`) passed 11
-of 11 at `c09df82` in 21 minutes.
+The project's own checks, run beside sign-off by `make signoff`, passed in
+the release run: banned cells (0 of 5,217,023 instances in 11 netlists and
+DEF files), scan shift of all 16 chains on the routed netlist, the
+four-state reset check, the floorplan and final checks, and the clock
+report.
 
 Open items (the first in signoff/pending):
 
@@ -121,19 +142,26 @@ Open items (the first in signoff/pending):
   accepts exactly these 4 (60 before). Detailed routing ends with 0
   violations. The figure moves by tens to hundreds of tracks with small
   changes of the placement (record of run 33, section 2).
-* test weaknesses: the mutant check's sign-off draw leaves 27, 95, 96 and
-  104, and the second draw (`--seed 2`, a review run on a copy of the same
-  RTL and testbench) 103. Mutant 27 (bit 1 of the refill
-  engine's wait count held at 0) differs from the design only when a refill
-  request waits 3 to 15 cycles at a limit of 3 to 15, which can happen only
-  while the pending buffer drains after a lower limit; no run does that, and
-  a test for it is open. The others change nothing that an input sequence
-  can show, by reasoning (doc/design_review.rst, section 2). Two cases of
+* test weaknesses: release 1.0's mutant draw leaves 27, 95, 96 and 104,
+  and the second draw (`--seed 2`, a review run on a copy of the RTL and
+  testbench of run 33) 103. Mutant 27 (bit 1 of the refill engine's wait
+  count held at 0) is caught since `0f2de00`, after the release (above).
+  The others change nothing that an input sequence can show, by reasoning
+  (doc/design_review.rst, section 2), which is not a proof. Two cases of
   the review are not shown by a failing copy of the RTL: F3 with two
   displacements wanted and one entry free, which no run reaches, and R5's
   wait for the pending entries of a closing slot, whose write-backs land
-  before the pass reaches their rows. DISPLACE_COUNT's hold at 0xFFFF is not
-  simulated. Group B's write-back lands at exactly the 6-cycle limit.
+  before the pass reaches their rows. DISPLACE_COUNT's hold at 0xFFFF is
+  not simulated. The new check of `displace` requires DISPLACE_COUNT to
+  grow after the limit is raised, not a given count, because the
+  specification gives none. Group B's write-back lands at exactly the
+  6-cycle limit.
+* the RTL assertions are disabled only while the internal reset is high.
+  Started from a random state, as a probe of the bench did, one fires at
+  the start of the run, because the reset synchronizers assert the internal
+  reset on the clock and not at once. The bench and sign-off start from a
+  defined state and do not see it, and no check covers the assertions'
+  reset condition.
 * the Liberty models leave out the exceptions given with -to. Those on the
   reset synchronizers change what the models say about `rst_n` and
   `fw_rst_n`, so the top must add a hold exception and a bound on its reset
