@@ -177,11 +177,12 @@ and writes to them complete with no effect. Reserved bits read as zero.
 =======  ===============  ======  ===================================================
 Address  Name             Access  Description
 =======  ===============  ======  ===================================================
-0x000    ID               RO      0x5844_5031
+0x000    ID               RO      0x5844_5032 (0x5844_5031 at revision 1)
 0x004    STATUS           RO      Engine and table state
 0x008    EVENT            W1C     Completion and error events
 0x00C    IRQ_ENABLE       RW      Enables of the EVENT bits on ``reg_irq``
 0x010    COMMAND          WO      Slot command, reads as zero
+0x014    PENDING_LEVEL    RW      Pending-buffer level and peak (revision 2)
 0x018    SPILL_ADDR_LO    RW      Spill address bits 31:12 in bits 31:12
 0x01C    SPILL_ADDR_HI    RW      Spill address bits 39:32 in bits 7:0
 0x020    PROFILE0         RW      Profile 0 parity structure
@@ -201,6 +202,8 @@ Address  Name             Access  Description
 =======  ===============  ======  ===================================================
 
 Every register resets to zero on a core reset, except ID and WAIT_LIMIT.
+The low byte of ID is the design revision in ASCII ('1' at release 1.0, '2'
+from release 1.1). At revision 1, address 0x014 is unlisted and reads zero.
 
 3.2 STATUS
 ----------
@@ -383,6 +386,33 @@ buffer's retries take free cycles ahead of them. The buffer retries one
 entry at a time, at least six cycles each, so a slot becomes quiet only
 once its entries are written back.
 
+3.9 PENDING_LEVEL (from revision 2)
+-----------------------------------
+
+PENDING_LEVEL shows how full the pending buffer is (specification section
+3.4). A peak of 4 means that background requests found the buffer full, so
+that further displacements had to wait.
+
+=====  ========  =============================================================
+Bits   Field     Description
+=====  ========  =============================================================
+2:0    level     Entries reserved or in use, 0 to 4, in the cycle before the
+                 one in which the access is executed
+7:3    reserved
+10:8   peak      Largest level since the core reset or the last write,
+                 including the level that the read shows
+31:11  reserved
+=====  ========  =============================================================
+
+The level of a cycle counts the reservations granted before that cycle and
+the entries whose write-back has not been granted before it. A write of any
+data sets the peak to the level that its access sees, the level of the
+cycle before the one in which the write is executed. Every later level then
+enters the peak, so a reservation granted or an entry written back in the
+cycle of the write is never lost from it. A read never shows a peak below
+its level. A core reset clears the level and the peak, and a firmware reset
+alone changes neither.
+
 4 Commands and slot states
 ==========================
 
@@ -496,13 +526,25 @@ Core reset alone (``rst_n``)       Handshake outputs fall one cycle before
                                    AXI4 bursts end at both ends. Table and
                                    bank contents stay but are not trusted.
                                    A register request in progress completes
-                                   after the reset ends.
+                                   after the reset ends. The first read of
+                                   PENDING_LEVEL after the reset shows the
+                                   level and peak of the cycle before its
+                                   access, both 0 until a displacement is
+                                   granted (revision 2).
+Write to PENDING_LEVEL and a       The peak takes the level of the cycle
+reservation or retry in the same   before the write is executed, and every
+cycle (revision 2)                 later level enters it, so the reservation
+                                   or retry of the write's cycle is counted.
 Firmware reset alone               The register port returns to idle,
 (``fw_rst_n``)                     ``reg_ack`` and ``reg_irq`` fall, and the
                                    handshake waits until the core has dropped
                                    its side before it takes a new request. A
                                    request that the core has executed stays
-                                   executed. The core domain is unaffected.
+                                   executed. The core domain is unaffected,
+                                   and the first read after the reset shows
+                                   the core's PENDING_LEVEL as it stands,
+                                   since the reset does not clear it
+                                   (revision 2).
 =================================  ==========================================
 
 7 Reset timing

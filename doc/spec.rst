@@ -209,121 +209,29 @@ Dispatch compares every new update with the pending entries and holds the
 FIFO on a match of bank and row. Each slot counts its updates that are
 dispatched and not yet written back.
 
-3.5 Queues
-----------
+From revision 2 the register block shows the buffer's level, the number of
+entries that are reserved or in use (4 less the unreserved count), and the
+largest level since a core reset or a clear (interface section 3.9).
+Firmware reads it with DISPLACE_COUNT to judge WAIT_LIMIT. The level is
+registered beside the buffer, because the register block stands about
+140 um from it, so the register block sees the level of the cycle before.
+In the level of a cycle, a reservation counts from the cycle after its
+grant, and an entry counts up to and including the cycle in which its
+write-back is granted. The peak register loads the larger of itself and
+the level in every cycle, and a clear loads the level that the clear's
+access sees, so every level from then on reaches the peak.
 
-The queues of the update path are sized as follows.
+6 Revisions
+===========
 
-==========================  =======  =========================================
-Queue                       Entries  Sizing
-==========================  =======  =========================================
-Update FIFO                 4        ``wr_ready`` falls at two entries in use,
-                                     since a registered ready admits two more
-Pass-through buffer         6        beats in flight when ``pt_ready`` falls,
-                                     with the busy flag registered at both
-                                     ends of the die
-Pending buffer              4        displacements, reserved at grant
-==========================  =======  =========================================
+The design revision is the low byte of ID, in ASCII. The revisions are
+listed below.
 
-3.6 Background engines
-----------------------
-
-Each background engine has one port into the parity store. A request (bank,
-row, write, data) is held until the engine sees its grant. The store decides
-the grant at the end of a cycle R and captures the address and write data at
-that edge; the grant output is a register, high in cycle R + 1, in which the
-store ignores the request that the engine still holds. The engine presents
-its next request from cycle R + 2, so one engine is served at most every
-other cycle. Read data returns with a valid strobe in cycle R + 3, two cycles
-after the grant is seen, in request order. A write that is granted is in the
-bank before any access granted after it. No grant reaches an engine
-combinationally from the lane schedule, which keeps the long dispatch and
-arbitration path inside the store.
-
-The close engine reads ``acc[0..m-1][k]`` for k = 0 to 127, computes
-p0 to p(m-1) as in section 2.4 and writes them back in place. A unit whose
-written bit is clear is read as zero. The readout engine then reads unit 0 to
-m - 1 into its two-macro buffer, block k in macro k[0] at row k[6:1], and
-sends each block as two beats on the parity port.
-
-The spill engine evicts by reading units 0 to m - 1 into the evict macros
-and writing them in 16-beat bursts, and refills by reading bursts into the
-refill macros and writing them into the banks.
-
-4 Memories
-==========
-
-All sixteen macros are the kit's fakeram views behind the project's wrappers.
-Their Liberty is typical only, so timing and power that rest on them are
-estimates.
-
-==============  =====  ================  ===============  =========
-Use             Count  Macro             Size (um)        IR power
-==============  =====  ================  ===============  =========
-Parity banks    8      fakeram7_256x256  33.25 x 84.0     6 mW
-Evict buffer    2      fakeram7_64x256   33.25 x 46.8     2 mW
-Refill buffer   2      fakeram7_64x256   33.25 x 46.8     2 mW
-Readout buffer  2      fakeram7_64x256   33.25 x 46.8     2 mW
-Code tables     2      fakeram_32x46     6.08 x 11.2      0.5 mW
-==============  =====  ================  ===============  =========
-
-Every macro is on ``clk``. Its pins are on its left edge on M4. Its inputs
-need 50 ps of hold at every corner, and its read data arrives 218 ps after
-the clock (240 ps with the 10% derate of a typical-only view). The kit ships
-no behavioural model of fakeram7_64x256, so the project supplies one
-(tb/models/fakeram7_64x256.sv). The banks are never cleared; the written
-bits make a new stripe independent of their contents.
-
-5 Clocks, resets and modes
-==========================
-
-5.1 Clocks
-----------
-
-The clocks are listed below.
-
-========  =========  =========  ===========  ======================================
-Clock     Period     Setup      Hold         Drives
-                     margin     margin
-========  =========  =========  ===========  ======================================
-clk       0.9375 ns  30 ps      8 ps         core, AXI4 port, all macros
-fw_clk    2.5 ns     75 ps      8 ps         firmware side of the register port
-========  =========  =========  ===========  ======================================
-
-The macros' clock pins are hung on the register tree after clock tree
-synthesis, within 20 ps of the mean arrival of the registers around them.
-
-5.2 Resets
-----------
-
-``rst_n`` resets the core domain and the AXI4 interface, and ``fw_rst_n``
-the firmware domain. Each passes a three-stage synchronizer
-(``xdp_reset_sync``) for both assertion and release. The second stage resets
-the registers that drive handshake outputs (``wr_ready``, ``pt_valid``,
-``pr_valid``, the AXI4 valid and ready outputs, ``reg_ack``), and the third
-stage resets the rest of the domain one cycle later. A transfer that
-completes at a port has therefore always been taken by logic that is not yet
-in reset, and the outputs seen by a neighbour change only on clock edges.
-The effect of each reset alone is given in the interface document
-(section 6).
-
-5.3 Crossings
--------------
-
-The register request crosses from ``fw_clk`` to ``clk`` and the
-acknowledge back, as a four-phase handshake, each through a two-stage
-``xdp_sync``. The address, write data and write flag are captured in the
-firmware domain when the request is taken and held until the acknowledge has
-been seen low; the read data is captured in the core domain and held while
-the acknowledge is high. The interrupt level and a core-in-reset flag cross
-to ``fw_clk`` through ``xdp_sync``.
-
-5.4 Modes
----------
-
-The modes are ``func`` and ``scan`` (scan shift). In ``scan`` both clock
-ports are driven at 10 ns, ``scan_mode`` is 1 and bypasses the reset
-synchronizers, and ``scan_en`` is 1. Every flip-flop except the reset
-synchronizers is on one of 16 chains, balanced within 10%. Clock gates
-(``xdp_clock_gate``) gate each register group that has an enable, with
-``scan_en`` on their test enable.
+========  =======  ===========================================================
+Revision  Release  Change
+========  =======  ===========================================================
+1         1.0      First release
+2         1.1      PENDING_LEVEL register (interface section 3.9) and ID
+                   0x5844_5032, made as a functional ECO on the routed
+                   database of release 1.0
+========  =======  ===========================================================
