@@ -11,4 +11,5 @@ PNR_SCRIPT   = laypnr -exit -no_splash -threads $(PNR_THREADS)
 
 # Settings that only laypnr has, sourced by the layout scripts at their hooks
 export PNR_HOOKS := $(CURDIR)/tools/hooks
-PNR_HOOK_FILES   := $(wildcard tools/hooks/*.tcl)
+PNR_HOOK_FILES   := tools/hooks/repair.tcl
+ECO_HOOK_FILES   := tools/hooks/eco_repair.tcl
