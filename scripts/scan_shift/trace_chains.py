@@ -280,13 +280,22 @@ def reset_synchronizer(netlist, instance, flops):
     return source in flops and netlist.function(source) == "flop"
 
 
+def spare_flop(netlist, instance):
+    """A spare flop stands off the chains, its clock on a tie cell"""
+    if not instance.name.startswith("spare_") or "CLK" not in instance.pins:
+        return False
+    source, _, _ = netlist.source(instance.pins["CLK"])
+    return source is not None and source.master.startswith("TIELO")
+
+
 def trace(netlist):
     chain_count = len([port for port in netlist.ports if port.startswith("scan_out[")])
     owner = {}
     chains = [trace_chain(netlist, index, owner) for index in range(chain_count)]
     problems = list(netlist.errors)
 
-    scan_flops = [instance for instance in netlist.instances if netlist.function(instance) == "scan_flop"]
+    scan_flops = [instance for instance in netlist.instances
+                  if netlist.function(instance) == "scan_flop" and not spare_flop(netlist, instance)]
     plain_flops = [instance for instance in netlist.instances if netlist.function(instance) == "flop"]
     off_chain = [instance for instance in scan_flops if instance.name not in owner]
     if off_chain:
