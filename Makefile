@@ -245,3 +245,78 @@ signoff-summary:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# ---------------------------------------------------------------- revision 2
+# Release 1.1 is a functional ECO on the routed database of release 1.0.
+# The released RTL, bench and scripts stay as they are, so every target
+# above still builds release 1.0. The RTL and bench of revision 2 are the
+# released files with the patches of eco/rev2 applied to a copy, which is
+# synthesized again. The gates that drive the changed registers are then
+# copied from that netlist into the released database by eco/rev2.tcl.
+REV2_DIR      := build/rev2
+REV2_SRC      := $(REV2_DIR)/src
+REV2_PATCHES  := eco/rev2/rtl.patch eco/rev2/bench.patch
+REV2_SOURCES  := $(DESIGN_RTL) $(wildcard tb/*.sv tb/models/*.sv tests/cases/*.svh)
+REV2_RTL      := $(addprefix $(REV2_SRC)/,$(DESIGN_RTL))
+REV2_NETLIST  := $(REV2_DIR)/synth/$(DESIGN).v
+REV2_PATCH    := $(REV2_DIR)/patch/patch.tcl
+REV2_DB       := $(REV2_DIR)/rev2/$(DESIGN).odb
+REV2_GDS      := $(REV2_DIR)/final/$(DESIGN).gds
+RELEASE_DB    := $(BLOCK_DIR)/eco/$(DESIGN).odb
+
+# Endpoints whose logic the RTL patch changes: the read data register, which
+# gains PENDING_LEVEL and the new ID, and the peak register behind it
+REV2_ENDPOINTS := 'u_regs.rdata[[]*' 'u_regs.pending_peak*'
+
+$(REV2_SRC)/inputs.sha256: $(REV2_SOURCES) $(REV2_PATCHES) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(REV2_SOURCES) $(REV2_PATCHES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(REV2_SRC)/applied: $(REV2_SRC)/inputs.sha256
+	rm -rf $(REV2_SRC)/rtl $(REV2_SRC)/tb $(REV2_SRC)/tests
+	mkdir -p $(REV2_SRC)/tests
+	cp -r rtl tb $(REV2_SRC)/
+	cp -r tests/cases $(REV2_SRC)/tests/
+	for patch in $(REV2_PATCHES); do patch -d $(REV2_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+.PHONY: rev2-sources rev2-synth rev2-patch rev2 rev2-finish rev2-views
+rev2-sources: $(REV2_SRC)/applied
+
+$(REV2_NETLIST): $(REV2_SRC)/applied
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(REV2_DIR)/synth DESIGN_RTL="$(REV2_RTL)"
+
+rev2-synth: $(REV2_NETLIST)
+
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+$(REV2_PATCH): $(SYNTH_NETLIST) $(REV2_NETLIST) eco/cone_patch.py
+	mkdir -p $(@D)
+	python3 eco/cone_patch.py $(SYNTH_NETLIST) $(REV2_NETLIST) \
+	    $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(foreach macro,fakeram7_256x256 fakeram7_64x256 fakeram_32x46,$(KIT_LEF)/$(macro).lef) \
+	    --endpoint $(REV2_ENDPOINTS) --tcl $@ --report $(@D)/patch.rpt
+
+rev2-patch: $(REV2_PATCH)
+
+REV2_INPUTS := $(RELEASE_DB) $(REV2_PATCH) $(SDC_FILES) $(DONT_USE) $(PNR_HOOK_FILES) $(ECO_HOOK_FILES) \
+               eco/rev2.tcl eco/spare_cells.tcl $(addprefix $(FLOW_DIR)/,setup.tcl scan.tcl)
+
+$(REV2_DIR)/rev2/inputs.sha256: $(REV2_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(REV2_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(REV2_DB): $(REV2_DIR)/rev2/inputs.sha256
+	rm -f $@ $(@D)/$(DESIGN).def
+	RELEASE_DB=$(RELEASE_DB) PATCH_TCL=$(REV2_PATCH) BUILD_DIR=$(REV2_DIR) $(PNR) eco/rev2.tcl
+
+rev2: $(REV2_DB)
+
+$(REV2_GDS): $(REV2_DB) flow/gds.py
+	$(MAKE) --no-print-directory finish PNR_DIR=$(REV2_DIR) FINAL_STAGE=rev2
+
+rev2-finish: $(REV2_GDS)
+
+rev2-views: $(REV2_GDS)
+	$(MAKE) --no-print-directory views PNR_DIR=$(REV2_DIR) VIEW_STAGE=rev2

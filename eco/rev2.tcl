@@ -1,0 +1,458 @@
+# ============================================================================
+# rev2.tcl
+# Functional ECO of revision 2 on the released routed database
+# ============================================================================
+
+source flow/setup.tcl
+source $flow_dir/scan.tcl
+source [file join [file dirname [file normalize [info script]]] spare_cells.tcl]
+
+read_libraries {slow fast}
+read_db $::env(RELEASE_DB)
+read_constraints 1
+dont_use_cells
+run_hook repair
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set dir   [stage_dir rev2]
+set block [ord::get_db_block]
+set db    [ord::get_db]
+source $::env(PATCH_TCL)
+
+# ---------------------------------------------------------------- start cells
+# Every cell of the release keeps its place. They stay locked until the
+# database is written, since repair legalizes its new buffers by moving
+# unlocked neighbours (537 start cells moved in a trial), and their places
+# are compared at the end.
+remove_fillers
+set start_places  {}
+set start_masters {}
+foreach inst [$block getInsts] {
+  dict set start_places [$inst getName] [$inst getLocation]
+  dict set start_masters [$inst getName] [[$inst getMaster] getName]
+}
+
+proc lock_start_cells {status} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $::start_places [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+      $inst setPlacementStatus $status
+    }
+  }
+}
+
+lock_start_cells LOCKED
+global_route -start_incremental -allow_congestion
+
+# ---------------------------------------------------------------- patch nets
+# A patch net is created on first use. A boundary is the net that the
+# layout has on the same register, memory or instantiated cell pin, or on
+# the same port.
+set patch_nets    {}
+set touched_nets  {}
+set new_insts     {}
+
+proc touch {net} {
+  if {$net ni $::touched_nets} {
+    lappend ::touched_nets $net
+  }
+}
+
+proc layout_net {reference} {
+  set block [ord::get_db_block]
+  switch [lindex $reference 0] {
+    net {
+      set name [lindex $reference 1]
+      if {![dict exists $::patch_nets $name]} {
+        dict set ::patch_nets $name [odb::dbNet_create $block "rev2_net[string trim $name _]"]
+      }
+      return [dict get $::patch_nets $name]
+    }
+    pin {
+      if {![dict exists $::tap_nets $reference]} {
+        dict set ::tap_nets $reference [tap_pin $reference]
+      }
+      return [dict get $::tap_nets $reference]
+    }
+    port {
+      return [[$block findBTerm [lindex $reference 1]] getNet]
+    }
+    default {
+      error "rev2: boundary $reference is not in the layout"
+    }
+  }
+}
+
+# A start register that the patch reads is tapped by a buffer of its own
+# beside it, so that the patch's wires load the buffer and not the start
+# net, which also carries the release's paths. Without taps the new read
+# mux slowed a release path into a code table from +38 to +2 ps.
+set tap_nets   {}
+set tap_master BUFx2_ASAP7_75t_R
+
+proc tap_pin {reference} {
+  set block [ord::get_db_block]
+  lassign $reference kind inst_name pin
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "rev2: no cell $inst_name in the release database"
+  }
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "rev2_[$inst getId]_$pin"]
+    $iterm connect $net
+  }
+  set index [dict size $::tap_nets]
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $::tap_master] "rev2_tap_$index"]
+  set tapped [odb::dbNet_create $block "rev2_tap_net_$index"]
+  [$tap findITerm A] connect $net
+  [$tap findITerm Y] connect $tapped
+  lassign [center $inst] x y
+  $tap setLocation $x $y
+  $tap setPlacementStatus PLACED
+  lappend ::new_insts $tap
+  touch $net
+  return $tapped
+}
+
+proc connect_patch_pin {inst pin reference} {
+  set net [layout_net $reference]
+  [$inst findITerm $pin] connect $net
+  touch $net
+}
+
+# ---------------------------------------------------------------- new registers
+# Flops are created as their scan twins, so that they join a chain. Each
+# takes the clock net of a release register on the same clock.
+set new_flops {}
+foreach entry $patch_registers {
+  lassign $entry name master pins
+  regexp {^([A-Za-z0-9]+)(_ASAP7_75t_[A-Z]+)$} $master -> base suffix
+  set twin [$db findMaster [dict get $scan_twins $base]$suffix]
+  set inst [odb::dbInst_create $block $twin $name]
+  foreach pin_entry $pins {
+    lassign $pin_entry pin reference
+    if {[lindex $reference 0] eq "peer"} {
+      set peer [$block findInst [lindex $reference 1]]
+      set net [[$peer findITerm CLK] getNet]
+      [$inst findITerm CLK] connect $net
+      touch $net
+    } else {
+      connect_patch_pin $inst $pin $reference
+    }
+  }
+  lappend new_flops $inst
+  lappend new_insts $inst
+}
+
+# ---------------------------------------------------------------- new gates
+foreach entry $patch_gates {
+  lassign $entry name master pins
+  set inst [odb::dbInst_create $block [$db findMaster $master] "rev2_[string trim $name _]"]
+  foreach pin_entry $pins {
+    lassign $pin_entry pin reference
+    connect_patch_pin $inst $pin $reference
+  }
+  lappend new_insts $inst
+}
+
+# ---------------------------------------------------------------- changed registers
+# The D pin of each changed register moves to the patch. Its old cone is
+# swept back from the net that it leaves, as far as gates drive nothing.
+set left_nets {}
+foreach entry $patch_endpoints {
+  lassign $entry name pin reference
+  set iterm [[$block findInst $name] findITerm $pin]
+  set old [$iterm getNet]
+  $iterm disconnect
+  touch $old
+  lappend left_nets $old
+  $iterm connect [layout_net $reference]
+  touch [layout_net $reference]
+}
+
+proc has_loads {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The work list holds net names, since a net met twice may be gone already
+set removed {}
+set nets {}
+foreach net $left_nets {
+  lappend nets [$net getName]
+}
+while {[llength $nets] > 0} {
+  set nets [lassign $nets name]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [has_loads $net]} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {[is_flop $inst] || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
+    continue
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  lappend removed "[$inst getName] [[$inst getMaster] getName]"
+  odb::dbInst_destroy $inst
+  set touched_nets [lsearch -all -inline -not -exact $touched_nets $net]
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    touch $input
+    lappend nets [$input getName]
+  }
+}
+puts "rev2: [llength $new_insts] cells added by the patch, [llength $removed] removed"
+
+# ---------------------------------------------------------------- placement of the patch
+# A gate starts at the mean of the placed cells that it drives, so that the
+# read mux gathers beside the read data register and the long wires run
+# from the source registers, where repair can buffer them. A register, and
+# a gate that drives no placed cell yet, start at the mean of the placed
+# cells that drive them: the level register then stands beside the pending
+# buffer. The legalizer finds each a free site with every start cell
+# locked.
+proc placed {inst} {
+  return [expr {[$inst getPlacementStatus] ni {NONE UNPLACED}}]
+}
+
+proc neighbour_points {inst side} {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set own_output [$iterm isOutputSignal]
+    if {($side eq "sinks") != $own_output} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set peer [$other getInst]
+      if {$peer eq $inst || ![placed $peer]} {
+        continue
+      }
+      if {$side eq "sinks" && ![$other isInputSignal]} {
+        continue
+      }
+      if {$side eq "drivers" && ![$other isOutputSignal]} {
+        continue
+      }
+      lappend points [center $peer]
+    }
+  }
+  return $points
+}
+
+proc place_at_mean {inst points} {
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point 0]
+    lappend ys [lindex $point 1]
+  }
+  $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+                    [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  $inst setPlacementStatus PLACED
+}
+
+proc place_near_pins {insts} {
+  set waiting $insts
+  while {[llength $waiting] > 0} {
+    set still {}
+    foreach inst $waiting {
+      set side [expr {[is_flop $inst] ? "drivers" : "sinks"}]
+      set points [neighbour_points $inst $side]
+      if {[llength $points] > 0} {
+        place_at_mean $inst $points
+      } else {
+        lappend still $inst
+      }
+    }
+    if {[llength $still] == [llength $waiting]} {
+      # no progress: the first waiting cell with a placed driver takes them
+      set index 0
+      foreach inst $still {
+        set points [neighbour_points $inst drivers]
+        if {[llength $points] > 0} {
+          break
+        }
+        incr index
+      }
+      if {$index == [llength $still]} {
+        error "rev2: [llength $still] new cells meet no placed cell"
+      }
+      place_at_mean $inst $points
+      set still [lreplace $still $index $index]
+    }
+    set waiting $still
+  }
+}
+
+set patch_cells {}
+foreach inst $new_insts {
+  if {![string match rev2_tap_* [$inst getName]]} {
+    lappend patch_cells $inst
+  }
+}
+place_near_pins $patch_cells
+detailed_placement
+
+# ---------------------------------------------------------------- scan chains
+# Each new flop goes into the chain ahead of the nearest flop of the same
+# clock, so chains grow by one flop a new register.
+set scan_en_net [[$block findBTerm scan_en] getNet]
+set chain_flops {}
+foreach inst [scan_flops] {
+  if {$inst ni $new_flops && [clock_root [$inst findITerm CLK]] eq "clk"} {
+    lappend chain_flops $inst
+  }
+}
+set stitch_report [open $dir/scan_stitch.rpt w]
+foreach flop $new_flops {
+  lassign [center $flop] x y
+  set nearest ""
+  set best 0
+  foreach inst $chain_flops {
+    lassign [center $inst] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $inst
+      set best $distance
+    }
+  }
+  set scan_in [[$nearest findITerm SI] getNet]
+  [$flop findITerm SI] connect $scan_in
+  [$flop findITerm SE] connect $scan_en_net
+  set out [output_net $flop QN]
+  connect_pin $nearest SI $out
+  foreach net [list $scan_in $out $scan_en_net] {
+    touch $net
+  }
+  puts $stitch_report "[$flop getName] ahead of [$nearest getName], [format %.1f [expr {$best / 1000.0}]] um"
+}
+close $stitch_report
+
+# ---------------------------------------------------------------- spare cells
+place_spare_cells $dir/spare_cells.rpt
+
+# ---------------------------------------------------------------- route the touched nets
+# The nets whose pins changed lose their wires and are routed again from
+# the incremental global route. Every other wire stays as released.
+global_route -end_incremental
+set rerouted 0
+foreach net $touched_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "rev2: [llength $touched_nets] nets touched"
+set report [open $dir/patch.rpt w]
+puts $report "added $new_insts"
+foreach line $removed {
+  puts $report "removed $line"
+}
+foreach net $touched_nets {
+  puts $report "touched [$net getName]"
+}
+close $report
+
+detailed_route -output_drc $dir/drc.rpt \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer $top_signal_layer -verbose 1
+
+# ---------------------------------------------------------------- repair on extracted wires
+# The patch comes with the drive strengths that synthesis chose without
+# wires, and its cells stand up to 200 um apart (the read mux gathers
+# registers from the whole block), so its paths are repaired once they are
+# routed and extracted. The start cells are held with dont_touch while the
+# repair runs, so that it sizes and buffers only the new logic. The setup
+# margin keeps the ECO within 5 ps of the release's sign-off slack (+42.2
+# ps): with 10 ps the trial ended at +10.0 ps on the firmware address into
+# the peak register. Setup repair makes no change of the clock tree. The
+# hold margin is that of the release's hold repair.
+extract_wires $dir
+global_route -start_incremental -allow_congestion
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_places [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+set eco_setup_options {}
+set eco_hold_options  {}
+run_hook eco_repair
+set eco_slew_margin  10
+set eco_setup_margin 50.0
+set eco_hold_margin  12.0
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_last_gasp \
+  {*}$eco_setup_options
+repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $dir/drc.rpt \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer $top_signal_layer -verbose 1
+check_antennas -report_file $dir/antenna.rpt
+
+# ---------------------------------------------------------------- fill and checks
+filler_placement $fill_masters
+global_connect
+check_placement -verbose -report_file_name $dir/check_placement.rpt
+
+lock_start_cells PLACED
+set moved 0
+set resized 0
+set report [open $dir/start_cells.rpt w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_places $name]} {
+    continue
+  }
+  if {[dict get $start_places $name] ne [$inst getLocation]} {
+    puts $report "moved $name [dict get $start_places $name] to [$inst getLocation]"
+    incr moved
+  }
+  if {[dict get $start_masters $name] ne [[$inst getMaster] getName]} {
+    puts $report "resized $name [dict get $start_masters $name] to [[$inst getMaster] getName]"
+    incr resized
+  }
+}
+close $report
+puts "rev2: $moved start cells moved, $resized resized"
+if {$moved > 0} {
+  error "rev2: $moved start cells moved"
+}
+
+save_stage rev2
+write_verilog -remove_cells [concat $fill_masters $tap_master] $dir/$design_name.v
+
+# ---------------------------------------------------------------- routed timing
+extract_wires $dir
+write_timing_reports $dir
