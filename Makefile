@@ -256,8 +256,9 @@ ci:
 REV2_DIR      := build/rev2
 REV2_SRC      := $(REV2_DIR)/src
 REV2_PATCHES  := eco/rev2/rtl.patch eco/rev2/bench.patch
-REV2_SOURCES  := $(DESIGN_RTL) $(wildcard tb/*.sv tb/models/*.sv tests/cases/*.svh)
-REV2_RTL      := $(addprefix $(REV2_SRC)/,$(DESIGN_RTL))
+RELEASE_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+REV2_SOURCES  := $(RELEASE_RTL) $(wildcard tb/*.sv tb/models/*.sv tests/cases/*.svh)
+REV2_RTL      := $(addprefix $(REV2_SRC)/,$(RELEASE_RTL))
 REV2_NETLIST  := $(REV2_DIR)/synth/$(DESIGN).v
 REV2_PATCH    := $(REV2_DIR)/patch/patch.tcl
 REV2_DB       := $(REV2_DIR)/rev2/$(DESIGN).odb
@@ -284,8 +285,12 @@ $(REV2_SRC)/applied: $(REV2_SRC)/inputs.sha256
 .PHONY: rev2-sources rev2-synth rev2-patch rev2 rev2-finish rev2-views
 rev2-sources: $(REV2_SRC)/applied
 
+# The synthesis rule of synth.mk builds it, in a make of its own whose
+# SYNTH_DIR is this folder; that make must not see this rule.
+ifneq ($(SYNTH_DIR),$(REV2_DIR)/synth)
 $(REV2_NETLIST): $(REV2_SRC)/applied
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(REV2_DIR)/synth DESIGN_RTL="$(REV2_RTL)"
+endif
 
 rev2-synth: $(REV2_NETLIST)
 

@@ -186,6 +186,25 @@ the top-level testbench (``+test=NAME``).
        ``displace_rate``; every run prints its displacements, and the runs
        at the reset limit fail on any
 
+   * - F7
+     - high
+     - Revision 2 (PENDING_LEVEL), reviewed against the specification
+       alone, with the RTL patch and a trial ECO. The level, 4 less the pending buffer's free
+       count, was first taken straight into the register block, which
+       stands about 140 um from the buffer. The trial ECO missed setup by
+       339 ps on the read data and the peak register after repair, and the
+       copied count logic loaded the buffer's own flops beside the
+       displacement grant, whose slack is 38 ps. Two wording faults: an
+       entry counts until its write-back is granted, not until the bank
+       write, and no read can run in the first cycle after a reset, since
+       the register crossing drains first.
+     - The level is registered beside the buffer (``u_pending.level``), so
+       the register block sees the level of the cycle before, and the
+       specification says so. The wording follows the grant cycle and the
+       first read after each reset.
+     - Bench runs of revision 2 (``displace``, ``displace_rate``,
+       ``reset_core``, ``errors``) and the ECO's sign-off configuration
+
 2 Open points
 =============
 
