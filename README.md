@@ -30,7 +30,7 @@ at commit `c09df82`, unless another source is named. The release runs at
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, setup at the slow corner | 0.9375 ns | sign-off +42.2 ps in the functional mode (estimate); flow's extraction +38.1 ps | sign-off slack |
-| Hold at the fast corner | 0 (issue 10: at least +9.2 ps) | sign-off +11.0 ps in both modes (estimate); flow's extraction +12.1 ps | sign-off slack |
+| Hold at the fast corner | 0 (at least +9.2 ps) | sign-off +11.0 ps in both modes (estimate); flow's extraction +12.1 ps | sign-off slack |
 | Firmware clock | 2.5 ns | met in both modes at every corner (estimate) | sign-off slack |
 | Sustained rate, weight-4 columns | 2.0 cycles per block | 2.0, also at WAIT_LIMIT 1 with readout and eviction running (`displace_rate`) | sign-off bench and goals |
 | Pass-through latency | constant, at most 4 | 3 on every beat | testbench check |
@@ -58,6 +58,22 @@ typical only: sign-off notes that paths touching them are estimates, and
 their power is what Liberty and the added macro power state.
 
 ## Status
+
+**Release 1.1 (revision 2) is in progress and not signed off.** It adds
+PENDING_LEVEL (0x014) and ID 0x5844_5032 as a functional ECO on the routed
+database of release 1.0 (`make rev2-finish`): the patches in `eco/rev2/` are
+applied to a copy of the released RTL and bench, the copy is synthesized
+again, and `eco/rev2.tcl` copies the changed registers' fan-in cones into
+the release database, places them with every start cell locked, stitches
+the six new flops into the chains, adds 103 clusters of spare cells
+(927 cells) and reroutes only the touched nets. A trial build of the ECO
+(runs/rev2-eco.rst) moved no start cell, routed with 0 violations and read
+setup +12.9 ps and hold +12.0 ps by the flow's extraction; the setup goal of
+the ECO configuration (+37.2 ps) is not met yet. The ECO configuration
+(`signoff/xdp_encoder_rev2.toml`) has passed lock, design and bench only; no
+whole run, views or `--release` run exists for it. Release 1.0 below is
+unchanged, and `make signoff` still builds and signs it off.
+
 
 **Release 1.0 is commit `008ef77`.** In a fresh clone of that commit with an
 empty build folder, `make signoff` ended **SIGNOFF PASS**, with 30 checks
