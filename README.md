@@ -114,7 +114,7 @@ whole block.
 
 The RTL was frozen at commit `ff2ceeb`. Three changes followed, each with
 its reason in runs/rtl-freeze.rst: the reset bypass cells of run 25, and
-for issue 10 the WAIT_LIMIT and DISPLACE_COUNT registers (`1740659`) and
+for the pending buffer the WAIT_LIMIT and DISPLACE_COUNT registers (`1740659`) and
 the fixes from their review (`e9ab063`). WAIT_LIMIT (1 to 16 cycles,
 reset value 16) lets firmware give background requests priority over
 incoming updates, and so brings the pending-update buffer into ordinary
