@@ -318,8 +318,11 @@ $(REV2_DB): $(REV2_DIR)/rev2/inputs.sha256
 
 rev2: $(REV2_DB)
 
+# The GDS rule above builds it in a make whose PNR_DIR is this folder
+ifneq ($(PNR_DIR),$(REV2_DIR))
 $(REV2_GDS): $(REV2_DB) flow/gds.py
 	$(MAKE) --no-print-directory finish PNR_DIR=$(REV2_DIR) FINAL_STAGE=rev2
+endif
 
 rev2-finish: $(REV2_GDS)
 
