@@ -328,3 +328,53 @@ rev2-finish: $(REV2_GDS)
 
 rev2-views: $(REV2_GDS)
 	$(MAKE) --no-print-directory views PNR_DIR=$(REV2_DIR) VIEW_STAGE=rev2
+
+# ---------------------------------------------------------------- revision 2 sign-off
+# Sign-off of the ECO configuration in the background, beside the project's
+# checks on the ECO database: banned cells in every netlist and DEF of the
+# revision, scan shift of the 16 chains on the final netlist, the four-state
+# check on the patched RTL and bench, the floorplan check on the ECO stage,
+# the final check and the clock report. Like the release's target, the
+# checks judge what the build left and rebuild nothing.
+REV2_SIGNOFF_LOG  := $(REV2_DIR)/signoff.log
+REV2_CELL_FILES    = $(REV2_NETLIST) $(REV2_DIR)/rev2/$(DESIGN).def $(REV2_DIR)/rev2/$(DESIGN).v \
+                     $(REV2_DIR)/final/$(DESIGN).v $(REV2_DIR)/final/$(DESIGN).def
+REV2_CHECKS       := rev2-check-cells rev2-scan-shift rev2-xcheck rev2-check-floorplan \
+                     rev2-check-final rev2-clock-report
+REV2_AS_BUILT     := $(addprefix -o ,$(SYNTH_NETLIST) $(CELL_APPROVED) $(REV2_SRC)/applied $(REV2_NETLIST) \
+                       $(REV2_PATCH) $(RELEASE_DB) $(REV2_DB) $(REV2_GDS))
+
+.PHONY: rev2-signoff rev2-project-checks $(REV2_CHECKS)
+rev2-check-cells:
+	$(MAKE) --no-print-directory check-cells CHECK_CELLS_FILES="$(REV2_CELL_FILES)"
+
+rev2-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(REV2_DIR)/final/$(DESIGN).v SCAN_DIR=$(REV2_DIR)/scan_shift
+
+rev2-xcheck:
+	$(MAKE) --no-print-directory xcheck XCHECK_RTL="$(REV2_RTL)" XCHECK_TB=$(REV2_SRC)/tb/xdp_xcheck_tb.sv \
+	    XCHECK_DIR=$(REV2_DIR)/xcheck
+
+rev2-check-floorplan:
+	BUILD_DIR=$(REV2_DIR) CHECK_STAGE=rev2 $(OPENROAD) -no_init -no_splash -exit -threads 2 scripts/check_floorplan.tcl
+
+rev2-check-final:
+	BUILD_DIR=$(REV2_DIR) CHECK_STAGE=final $(OPENROAD) -no_init -no_splash -exit -threads 2 scripts/check_floorplan.tcl
+
+rev2-clock-report:
+	BUILD_DIR=$(REV2_DIR) CLOCK_STAGE=rev2 $(PNR_SCRIPT) scripts/clock_report.tcl
+
+rev2-project-checks:
+	failed=""; \
+	for check in $(REV2_CHECKS); do \
+	    $(MAKE) --no-print-directory $(REV2_AS_BUILT) $$check > $(REV2_DIR)/$$check.log 2>&1 || failed="$$failed $$check"; \
+	    tail -1 $(REV2_DIR)/$$check.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "project checks failed:$$failed"; exit 1; fi
+
+rev2-signoff: rev2-finish rev2-views
+	signoff run signoff/$(DESIGN)_rev2.toml $(SIGNOFF_FLAGS) > $(REV2_SIGNOFF_LOG) 2>&1 & signoff_pid=$$!; \
+	$(MAKE) --no-print-directory rev2-project-checks; checks_status=$$?; \
+	wait $$signoff_pid; signoff_status=$$?; \
+	tail -3 $(REV2_SIGNOFF_LOG); \
+	test $$signoff_status -eq 0 -a $$checks_status -eq 0

@@ -90,7 +90,7 @@ proc layout_net {reference} {
 # net, which also carries the release's paths. Without taps the new read
 # mux slowed a release path into a code table from +38 to +2 ps.
 set tap_nets   {}
-set tap_master BUFx2_ASAP7_75t_R
+set eco_tap_master BUFx2_ASAP7_75t_R
 
 proc tap_pin {reference} {
   set block [ord::get_db_block]
@@ -106,7 +106,7 @@ proc tap_pin {reference} {
     $iterm connect $net
   }
   set index [dict size $::tap_nets]
-  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $::tap_master] "rev2_tap_$index"]
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $::eco_tap_master] "rev2_tap_$index"]
   set tapped [odb::dbNet_create $block "rev2_tap_net_$index"]
   [$tap findITerm A] connect $net
   [$tap findITerm Y] connect $tapped
@@ -137,9 +137,8 @@ foreach entry $patch_registers {
     lassign $pin_entry pin reference
     if {[lindex $reference 0] eq "peer"} {
       set peer [$block findInst [lindex $reference 1]]
-      set net [[$peer findITerm CLK] getNet]
-      [$inst findITerm CLK] connect $net
-      touch $net
+      # held here for placement; the leaf is chosen once the flop is placed
+      [$inst findITerm CLK] connect [[$peer findITerm CLK] getNet]
     } else {
       connect_patch_pin $inst $pin $reference
     }
@@ -317,6 +316,76 @@ foreach inst $new_insts {
 place_near_pins $patch_cells
 detailed_placement
 
+# ---------------------------------------------------------------- clock leaves
+# A new flop takes the clock leaf of the nearest release flop behind the
+# same clock gate (or the same clock port), so that it adds a short wire to
+# a leaf beside it. On its synthesis peer's leaf, level[2:0] added 42 fF of
+# wire to a leaf of the pending buffer, whose slew rose from 31 to 168 ps
+# and took a release path from +47.4 to +13.0 ps.
+proc clock_gate_of {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return "port [$bterm getName]"
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return "cell [$inst getName]"
+    }
+    set net [[input_iterm $inst] getNet]
+  }
+  return ""
+}
+
+# release flops by the gate behind their leaf, each leaf traced once
+set leaf_gates {}
+set gate_flops {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_places [$inst getName]] || ![is_flop $inst]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {![dict exists $leaf_gates [$net getName]]} {
+    dict set leaf_gates [$net getName] [clock_gate_of $net]
+  }
+  dict lappend gate_flops [dict get $leaf_gates [$net getName]] $inst
+}
+
+set leaf_report [open $dir/clock_leaves.rpt w]
+foreach flop $new_flops {
+  set clock_iterm [$flop findITerm CLK]
+  set gate [clock_gate_of [$clock_iterm getNet]]
+  if {$gate eq ""} {
+    error "rev2: no clock gate or port found behind [$flop getName]"
+  }
+  lassign [center $flop] x y
+  set nearest ""
+  set best 0
+  if {![dict exists $gate_flops $gate]} {
+    error "rev2: no release flop behind $gate for [$flop getName]"
+  }
+  foreach inst [dict get $gate_flops $gate] {
+    lassign [center $inst] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $inst
+      set best $distance
+    }
+  }
+  set leaf [[$nearest findITerm CLK] getNet]
+  $clock_iterm disconnect
+  $clock_iterm connect $leaf
+  touch $leaf
+  puts $leaf_report "[$flop getName] on [$leaf getName] of $gate, beside [$nearest getName] at [format %.1f [expr {$best / 1000.0}]] um"
+}
+close $leaf_report
+
 # ---------------------------------------------------------------- scan chains
 # Each new flop goes into the chain ahead of the nearest flop of the same
 # clock, so chains grow by one flop a new register.
@@ -368,7 +437,9 @@ foreach net $touched_nets {
 }
 puts "rev2: [llength $touched_nets] nets touched"
 set report [open $dir/patch.rpt w]
-puts $report "added $new_insts"
+foreach inst $new_insts {
+  puts $report "added [$inst getName] [[$inst getMaster] getName]"
+}
 foreach line $removed {
   puts $report "removed $line"
 }
