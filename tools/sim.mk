@@ -90,6 +90,7 @@ scan-shift-selftest:
 # ---------------------------------------------------------------------------
 
 XCHECK_RTL      ?= $(DESIGN_RTL)
+XCHECK_TB       ?= tb/xdp_xcheck_tb.sv
 XCHECK_DIR      ?= $(BLOCK_DIR)/xcheck
 XCHECK_SELFTEST ?= $(BLOCK_DIR)/xcheck_selftest
 
@@ -101,7 +102,7 @@ xcheck-run:
 	rm -rf $(XCHECK_DIR) && mkdir -p $(XCHECK_DIR)
 	printf '%s\n' $(XCHECK_RTL) > $(XCHECK_DIR)/files.f
 	printf -- '-v %s\n' $(UDP_MODEL) $(AO_MODEL) $(SEQ_MODEL) $(MACRO_MODELS) >> $(XCHECK_DIR)/files.f
-	echo tb/xdp_xcheck_tb.sv >> $(XCHECK_DIR)/files.f
+	echo $(XCHECK_TB) >> $(XCHECK_DIR)/files.f
 	$(POPPY_SIM) -f $(XCHECK_DIR)/files.f --top xdp_xcheck_tb > $(XCHECK_DIR)/sim.log 2>&1; \
 	    echo $$? > $(XCHECK_DIR)/sim.status
 
