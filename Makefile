@@ -327,7 +327,7 @@ endif
 rev2-finish: $(REV2_GDS)
 
 rev2-views: $(REV2_GDS)
-	$(MAKE) --no-print-directory views PNR_DIR=$(REV2_DIR) VIEW_STAGE=rev2
+	$(MAKE) --no-print-directory views PNR_DIR=$(REV2_DIR) FINAL_STAGE=rev2 VIEW_STAGE=rev2
 
 # ---------------------------------------------------------------- revision 2 sign-off
 # Sign-off of the ECO configuration in the background, beside the project's

@@ -396,6 +396,8 @@ foreach inst [scan_flops] {
     lappend chain_flops $inst
   }
 }
+set scan_hold_master HB2xp67_ASAP7_75t_R
+set scan_hold_cells  {}
 set stitch_report [open $dir/scan_stitch.rpt w]
 foreach flop $new_flops {
   lassign [center $flop] x y
@@ -413,13 +415,29 @@ foreach flop $new_flops {
   [$flop findITerm SI] connect $scan_in
   [$flop findITerm SE] connect $scan_en_net
   set out [output_net $flop QN]
-  connect_pin $nearest SI $out
-  foreach net [list $scan_in $out $scan_en_net] {
+  # A delay cell beside the next flop holds the shift path: the new flop
+  # stands on another clock leaf than its successor, and sign-off's fast
+  # corner timed level[2] (resized to SLVT by setup repair) into the flop
+  # after it 9 ps short of hold where the flow's own timing read +30.9 ps
+  set delay [odb::dbInst_create $block [$db findMaster $scan_hold_master] \
+    "rev2_scan_hold_[llength $scan_hold_cells]"]
+  set delayed [odb::dbNet_create $block "rev2_scan_hold_net_[llength $scan_hold_cells]"]
+  [$delay findITerm A] connect $out
+  [$delay findITerm Y] connect $delayed
+  lassign [center $nearest] nx ny
+  $delay setLocation $nx $ny
+  $delay setPlacementStatus PLACED
+  lappend scan_hold_cells $delay
+  lappend new_insts $delay
+  connect_pin $nearest SI $delayed
+  foreach net [list $scan_in $out $delayed $scan_en_net] {
     touch $net
   }
   puts $stitch_report "[$flop getName] ahead of [$nearest getName], [format %.1f [expr {$best / 1000.0}]] um"
 }
 close $stitch_report
+# the delay cells find free sites before the spares take theirs
+detailed_placement
 
 # ---------------------------------------------------------------- spare cells
 place_spare_cells $dir/spare_cells.rpt

@@ -412,8 +412,9 @@ reason = "read data held by the core while the acknowledge is up; the firmware s
 # figure (+42.2 ps) and hold at least at release 1.0's first signed-off
 # figure (+9.2 ps). The bounds on cells added and removed and on nets
 # rerouted follow from the patch and the spares (record of the revision 2
-# ECO): 808 cells of the patch (6 flops, 415 gates, 387 taps) and 927 spare
-# cells, with room for 65 cells of repair; the 307 gates of the old read
+# ECO): 808 cells of the patch (6 flops, 415 gates, 387 taps), 6 delay
+# cells on the new flops' scan outputs and 927 spare cells, with room for
+# 59 cells of repair; the 307 gates of the old read
 # mux that the sweep removes, and no other; the 1,291 nets whose pins the
 # patch changes, and as many again that the router rewires beside them.
 [[goal]]
