@@ -329,6 +329,14 @@ rev2-finish: $(REV2_GDS)
 rev2-views: $(REV2_GDS)
 	$(MAKE) --no-print-directory views PNR_DIR=$(REV2_DIR) FINAL_STAGE=rev2 VIEW_STAGE=rev2
 
+# The views of release 1.1 that differ from release 1.0's: the LEF abstract
+# (its obstructions) and the Liberty models. The pin order is release 1.0's,
+# which sign-off's rebuilt check compares with the one of the ECO.
+.PHONY: rev2-commit-views
+rev2-commit-views: rev2-views
+	mkdir -p views/rev2
+	cp $(REV2_DIR)/views/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(REV2_DIR)/views/$(DESIGN)_$(corner).lib) views/rev2/
+
 # ---------------------------------------------------------------- revision 2 sign-off
 # Sign-off of the ECO configuration in the background, beside the project's
 # checks on the ECO database: banned cells in every netlist and DEF of the

@@ -407,6 +407,21 @@ from   = ["u_regs.rdata"]
 to     = ["u_reg_cdc.reg_rdata"]
 reason = "read data held by the core while the acknowledge is up; the firmware side loads it only after the synchronized acknowledge"
 
+# ---------------------------------------------------------------- hand-off views
+# The views of release 1.1 that changed, committed by make rev2-commit-views,
+# and release 1.0's pin order, which the ECO keeps
+[[rebuilt]]
+committed = "views/rev2/xdp_encoder.lef"
+built     = "build/rev2/views/xdp_encoder.lef"
+
+[[rebuilt]]
+committed = "views/rev2/xdp_encoder_*.lib"
+built     = "build/rev2/views/xdp_encoder_*.lib"
+
+[[rebuilt]]
+committed = "views/xdp_encoder.pins"
+built     = "build/rev2/views/xdp_encoder.pins"
+
 # ---------------------------------------------------------------- ECO targets
 # No start cell moves. Setup keeps within 5 ps of release 1.0's sign-off
 # figure (+42.2 ps) and hold at least at release 1.0's first signed-off
