@@ -389,7 +389,6 @@ close $leaf_report
 # ---------------------------------------------------------------- scan chains
 # Each new flop goes into the chain ahead of the nearest flop of the same
 # clock, so chains grow by one flop a new register.
-set scan_en_net [[$block findBTerm scan_en] getNet]
 set chain_flops {}
 foreach inst [scan_flops] {
   if {$inst ni $new_flops && [clock_root [$inst findITerm CLK]] eq "clk"} {
@@ -413,7 +412,10 @@ foreach flop $new_flops {
   }
   set scan_in [[$nearest findITerm SI] getNet]
   [$flop findITerm SI] connect $scan_in
-  [$flop findITerm SE] connect $scan_en_net
+  # the enable comes from the next flop's own branch of the scan-enable
+  # tree; on the port's net it raised scan_en's input load from 1.2 to 12 fF
+  set enable [[$nearest findITerm SE] getNet]
+  [$flop findITerm SE] connect $enable
   set out [output_net $flop QN]
   # A delay cell beside the next flop holds the shift path: the new flop
   # stands on another clock leaf than its successor, and sign-off's fast
@@ -430,7 +432,7 @@ foreach flop $new_flops {
   lappend scan_hold_cells $delay
   lappend new_insts $delay
   connect_pin $nearest SI $delayed
-  foreach net [list $scan_in $out $delayed $scan_en_net] {
+  foreach net [list $scan_in $out $delayed $enable] {
     touch $net
   }
   puts $stitch_report "[$flop getName] ahead of [$nearest getName], [format %.1f [expr {$best / 1000.0}]] um"
