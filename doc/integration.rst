@@ -519,3 +519,63 @@ Views         ``make views`` on run 33 at          abstract timing of the scan m
               views and abstract timing equal
               these
 ============  ===================================  ================================
+
+15 Release 1.1
+==============
+
+Release 1.1 is revision 2 of the design, made as a functional ECO on the
+routed database of release 1.0. The sections above describe release 1.0;
+what changes for the top at release 1.1 is listed here. The figures come
+from the views that ``make rev2-views`` writes from the ECO database
+(``views/rev2``), compared with release 1.0's committed views.
+
+15.1 What firmware sees
+-----------------------
+
+- PENDING_LEVEL at 0x014 (read and write). Bits 2:0 give the pending-buffer
+  entries reserved or in use, one cycle late. Bits 10:8 give the peak since
+  the core reset or the last write to the register. The interface document
+  describes it in its section on PENDING_LEVEL.
+- ID reads 0x5844_5032. Its low byte, ASCII '2', is the design revision.
+
+Nothing else in the register map, the ports or the protocols changes.
+
+15.2 What the top sees
+----------------------
+
+- Outline, pins and pin order: unchanged. The LEF abstract's macro header,
+  size and every pin equal release 1.0's, and the pin order file of the ECO
+  equals ``views/xdp_encoder.pins``. The top's floorplan needs no change.
+- LEF obstructions: 79,657 rectangles against 79,510. The changes are on
+  M2 to M7 and on the cell layers, inside the block, where the ECO routed
+  and placed. The top routes over the block as section 9 says.
+- Liberty models (``views/rev2/xdp_encoder_{SS,TT,FF}.lib``): the same
+  1,153 pins and 1,558 timing arcs. Area is 43,150.9 um2 against 43,013.0.
+  The largest changes at SS are listed below; all other arc values move by
+  less than 5 ps (591 arcs by more than 1 ps, mostly on ``wr_data`` and
+  ``reg_rdata``).
+
+==============================  ===========  ===========  ==========
+Arc at SS                       Release 1.0  Release 1.1  Change
+==============================  ===========  ===========  ==========
+``fw_clk`` minimum period       757.5 ps     784.2 ps     +26.7 ps
+``reg_req`` setup, rise         439.1 ps     465.1 ps     +26.0 ps
+``reg_req`` setup, fall         382.5 ps     404.8 ps     +22.3 ps
+``reg_wdata[4]`` setup, rise    43.4 ps      52.3 ps      +8.9 ps
+``reg_wdata[4]`` hold, rise     77.3 ps      70.5 ps      -6.8 ps
+==============================  ===========  ===========  ==========
+
+  The firmware clock's period is 2,500 ps, so these stay far inside it. At
+  FF the same arcs move by up to 11.6 ps. Input pin loads change by at most
+  2.2 fF (``scan_in[2]``, 15.7 to 18.0 fF, at SS). That pin's net was
+  rewired by the router beside the patch.
+- Hold and clocks: the ECO added 6 flops on existing leaves of ``clk`` and
+  changed no clock buffer. Port budgets count from the same registers as in
+  section 4.
+- Scan: the 6 new flops join existing chains. Chain lengths grow by at most
+  two flops, and there are still 16 chains. The scan ports are unchanged.
+
+15.3 Spare cells
+----------------
+
+.. include:: spare_cells.rst

@@ -1,59 +1,173 @@
 .. ===========================================================================
 .. rev2-eco.rst
-.. Trial builds of the revision 2 functional ECO
+.. Record of the revision 2 functional ECO (release 1.1)
 .. ===========================================================================
 
-==============================
-Revision 2 ECO, trial builds
-==============================
+==================================
+Revision 2 ECO, record of the runs
+==================================
 
-1 What was built
-================
+1 What is built
+===============
 
-The routed database of release 1.0 was rebuilt from the committed files
-(flow setup +38.1 ps, hold +12.0 ps, as at release). The patched RTL was
-synthesized again. Synthesis maps the untouched logic differently as well:
-12,246 endpoints have other gates than in the release netlist, although
-their RTL is unchanged, so ``eco/cone_patch.py`` takes cones only for the
-registers that the patch changes (``u_regs.rdata``, ``u_regs.pending_peak``
-and ``u_pending.level``) and leaves the rest to the equivalence proof. The
-patch holds 415 gates and 6 new flops; the sweep removed 307 gates of the
-old read mux.
+Release 1.1 is a functional ECO on the routed database of release 1.0, as
+``make`` rebuilds it from the released files (flow setup +38.1 ps at the
+slow corner, hold +12.0 ps at the fast one). ``make rev2-signoff`` builds
+it in this order:
+
+1. ``eco/rev2/rtl.patch`` and ``bench.patch`` are applied to a copy of the
+   released RTL and bench under ``build/rev2/src``, and the patched RTL is
+   synthesized again.
+2. ``eco/cone_patch.py`` compares that netlist with release 1.0's.
+   Synthesis maps 12,246 untouched endpoints differently although their
+   RTL is unchanged, so the patch takes cones only for the registers that
+   the RTL patch changes (``u_regs.rdata`` and ``u_regs.pending_peak``) and
+   for the new ones (``u_pending.level``), and leaves the rest to sign-off's
+   equivalence checks. It holds 415 gates and 6 new flops.
+3. ``eco/rev2.tcl`` copies the patch into the release database with every
+   start cell locked:
+
+   - a tap buffer beside each of the 387 start registers that the patch
+     reads;
+   - the new flops as scan twins, each on the clock leaf of the nearest
+     release flop behind the same clock gate;
+   - the sweep of the 307 dead gates of the old read mux;
+   - the new flops stitched into the chains, each ahead of the nearest flop
+     on ``clk``, through a delay cell (HB2xp67), with the scan enable of that
+     flop's branch;
+   - 103 spare clusters by ``eco/spare_cells.tcl``;
+   - routing of the touched nets, repair on the extracted wires with the
+     start cells held (dont_touch), routing again, and fill.
+
+4. The final DEF, netlist and GDS follow, then the views.
 
 2 Trials
 ========
 
-The trials are listed below, each on the same release database, with the
-flow's extraction at the slow corner.
+Every trial started from the same release database. The flow's own
+extraction at the slow corner (setup) and the fast one (hold) gave the
+figures below.
 
-=====================================  ==========  ========  =================
-Change                                 Setup (ps)  Hold (ps)  Start cells moved
-=====================================  ==========  ========  =================
-Patch placed, no repair                -581.5      +12.1     0
-Repair on extracted wires              -341.0      +12.1     537
-Start cells locked through repair      -341.0      +12.1     0
-Level registered beside the buffer     +10.0       +12.1     0
-Setup margin 50 ps                     +18.3       +12.1     0
-Read mux placed by its sinks           +2.0        +12.1     0
-Taps on the start registers            +12.9       +12.0     0
-=====================================  ==========  ========  =================
+=================================================  ==========  =========  ===========
+Change                                             Setup (ps)  Hold (ps)  Start cells
+                                                                          moved
+=================================================  ==========  =========  ===========
+Patch placed, no repair                            -581.5      +12.1      0
+Repair on extracted wires                          -341.0      +12.1      537
+Start cells locked through repair                  -341.0      +12.1      0
+Level registered beside the buffer                 +10.0       +12.1      0
+Setup margin 50 ps                                 +18.3       +12.1      0
+Read mux placed by its sinks                       +2.0        +12.1      0
+Taps on the start registers                        +12.9       +12.0      0
+New flops on the leaf of the nearest flop          +33.5       +12.05     0
+Delay cells on the new flops' scan outputs         +33.4       +12.05     0
+Scan enable from the next flop's branch            +31.8       +12.05     0
+=================================================  ==========  =========  ===========
 
-The first trials missed setup by up to 581 ps on paths from the pending
-buffer's free count through the new compare into the read data register,
-140 um away. The level is now registered in the pending buffer
-(review row F7). Repair legalized its buffers by moving unlocked start
-cells, so the start cells stay locked from the patch to the end. Placing
-the read mux by its sinks loaded start registers with long wires and took a
-release path into a code table from +38 to +2 ps; buffers that tap each
-start register beside it removed that. The worst path of the last trial is
-a release path from ``u_pending.current`` to ``u_pending.write_data`` at
-+12.9 ps, whose cause was not traced before the landing.
+The causes, in order:
 
-3 Not run
-=========
+- The first trials missed setup by up to 581 ps. The misses were on paths
+  from the pending buffer's free count through the new compare into the
+  read data register, 140 um away. The level is now registered in the
+  pending buffer (review row F7).
+- Repair legalized its buffers by moving unlocked start cells, so the start
+  cells stay locked from the patch to the end.
+- Taps keep the patch's long wires off the start nets. The read mux was
+  placed by its sinks, and its wires loaded start registers and took a
+  release path into a code table from +38 to +2 ps.
+- The +12.9 ps of the last trial before this record was traced to the clock
+  leaf of the new level register. The patch had hung ``level[2:0]`` on the
+  leaf of its synthesis peer, ``u_pending.current[0]``. That added 42 fF of
+  wire to ``clkbuf_leaf_132_clk`` (8.8 to 50.6 fF, slew 31 to 168 ps), which
+  took the release path ``u_pending.current[1]`` to
+  ``u_pending.write_data[163]`` from +47.4 to +13.0 ps. Each new flop now
+  takes the leaf of the nearest release flop behind the same gate, 2.6 to
+  55 um away (``clock_leaves.rpt``).
+- The worst path is then release 1.0's own: ``pt_ready`` into
+  ``u_ingress.u_pt_out.skid_count[2]``, at +36.5 ps in the release
+  database. Its input budget is counted from the clock's arrival at
+  ``u_regs.g_slot[0].mask_q[0]``, which arrives 3 to 5 ps later after the
+  ECO: new wires in the register block couple onto that branch of the
+  tree. No start cell on that branch is changed.
+- The ECO script also had a fault: it named its tap buffer's cell
+  ``tap_master``, the flow's name for the tap cell. The netlist then left
+  out every BUFx2 of the block. It is named ``eco_tap_master`` now.
 
-No whole sign-off run, no frozen, equivalence or timing check of sign-off,
-no hand-off views and no ``--release`` run exist for revision 2. Bounds on
-cells added and removed and on nets rerouted are not set yet, because no
-frozen run gave the figures. The spare flops have not been judged by
-sign-off's structure, equivalence and clock checks.
+3 Sign-off runs of the ECO
+==========================
+
+The ``--only`` runs on the ECO database, each with its own ``--out``:
+
+- structure, equiv and rtl passed on the first database with taps and
+  spares. The spare flops, with their clock pins tied low and their
+  outputs open, needed no entry: structure, equiv and rtl accepted them, so
+  they stay in.
+- frozen first failed on its two expected lists. The placement list gave
+  the 307 swept cells as removed. The clock-tree list gave the 6 new flops
+  and the 103 spare flops as added. These now stand under ``except`` with
+  their reason, and the swept names are written by
+  ``eco/frozen_except.py`` from the ECO's ``patch.rpt``. The run at
+  ``7183df5`` then passed 7 of 7, with 1,764 cells added, 307 removed, 0
+  resized, 0 moved and 2,175 nets rerouted.
+- slack, clocks, electrical, constrained and crossings ran on the database
+  before the delay cells. Setup was +41.9 ps at SS. Hold failed by 9.0 ps
+  in both modes at every corner, on the shift path from
+  ``u_pending.level[2]`` (resized to SLVT by the setup repair) into
+  ``g_lane[1].u_lane.s3_read[69]``, where the flow's own timing read
+  +30.9 ps. The delay cell on each new flop's scan output answers that.
+  The Liberty models of that database also showed ``scan_en``'s input load
+  rising from 1.2 to 12 fF: the new flops took the enable from the port's
+  net. They now take it from the next flop's branch.
+- No repair of the scan mode runs in the ECO. A trial with
+  ``repair_scan_hold`` found the scan mode without a timing scene in this
+  session, and its padding step added 790 hold buffers in the functional
+  mode, so it was taken out again.
+
+4 Bounds of the ECO configuration
+=================================
+
+The goals of the ECO configuration derive from the patch and the spares:
+
+=================  =====  =====================================================
+Figure             Bound  Derivation
+=================  =====  =====================================================
+cells_moved        0      every start cell is locked
+cells_added        1,800  808 cells of the patch (6 flops, 415 gates, 387
+                          taps), 6 delay cells and 927 spare cells, with room
+                          for 59 cells of repair
+cells_removed      307    the gates of the old read mux that the sweep
+                          removes, and no other
+nets_rerouted      2,582  the 1,291 nets whose pins the patch changes, and as
+                          many again that the router rewires beside them
+setup_slack_ns     0.0372 release 1.0's +42.2 ps less 5 ps, at SS
+hold_slack_ns      0.0092 release 1.0's first signed-off hold, at FF
+=================  =====  =====================================================
+
+5 Spare cells
+=============
+
+The spare cells fit as below. ``spare_cells.rpt`` lists each cluster, and
+the integration datasheet lists them by type and place.
+
+==========  ========  =====
+Area        Clusters  Cells
+==========  ========  =====
+u_regs      7         63
+u_dispatch  4         36
+u_spill     20        180
+u_close     7         63
+u_readout   33        297
+grid        32        288
+Total       103       927
+==========  ========  =====
+
+Every cluster fitted. It holds a scan flop, an AO22 mux, AOI21, OAI21,
+NAND2, NOR2, a buffer, an inverter and the tie-low cell that holds their
+inputs. The 927 cells are 1.0% of the 92,207 instances, fill and taps
+aside.
+
+6 Whole run
+===========
+
+Not yet run at the time of this section; see the README for the run that
+closes release 1.1.
