@@ -572,8 +572,14 @@ Arc at SS                       Release 1.0  Release 1.1  Change
 - Hold and clocks: the ECO added 6 flops on existing leaves of ``clk`` and
   changed no clock buffer. Port budgets count from the same registers as in
   section 4.
-- Scan: the 6 new flops join existing chains. Chain lengths grow by at most
-  two flops, and there are still 16 chains. The scan ports are unchanged.
+- Scan: the 6 new flops join existing chains, each through a delay cell
+  ahead of the chain flop nearest to it. There are still 16 chains, now of
+  974 to 978 flops (974 to 975 at release 1.0). Chains 0 and 4 grew by
+  three flops, to 978, and since every scan flop passes its data inverted,
+  they no longer invert: a tester's patterns for these two chains change.
+  The other chains keep the lengths and polarity that section 7 lists. The
+  scan ports and the shift
+  procedure are unchanged.
 
 15.3 Spare cells
 ----------------
