@@ -285,10 +285,16 @@ $(REV2_SRC)/applied: $(REV2_SRC)/inputs.sha256
 .PHONY: rev2-sources rev2-synth rev2-patch rev2 rev2-finish rev2-views
 rev2-sources: $(REV2_SRC)/applied
 
+# The patched RTL's content, so that a change of the bench alone does not
+# synthesize it again
+$(REV2_SRC)/rtl.sha256: $(REV2_SRC)/applied
+	@sha256sum $(REV2_RTL) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # The synthesis rule of synth.mk builds it, in a make of its own whose
 # SYNTH_DIR is this folder; that make must not see this rule.
 ifneq ($(SYNTH_DIR),$(REV2_DIR)/synth)
-$(REV2_NETLIST): $(REV2_SRC)/applied
+$(REV2_NETLIST): $(REV2_SRC)/rtl.sha256
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(REV2_DIR)/synth DESIGN_RTL="$(REV2_RTL)"
 endif
 

@@ -1,6 +1,6 @@
 diff -ruN a/tb/xdp_model_pkg.sv b/tb/xdp_model_pkg.sv
---- a/tb/xdp_model_pkg.sv	2026-12-22 09:54:02.995976812 +0000
-+++ b/tb/xdp_model_pkg.sv	2026-12-22 11:59:20.772193167 +0000
+--- a/tb/xdp_model_pkg.sv	2026-12-22 19:46:39.289055266 +0000
++++ b/tb/xdp_model_pkg.sv	2026-12-22 19:46:39.292196125 +0000
 @@ -60,6 +60,13 @@
    endfunction
  
@@ -47,8 +47,8 @@ diff -ruN a/tb/xdp_model_pkg.sv b/tb/xdp_model_pkg.sv
    // Unit data
    // --------------------------------------------------------------------------
 diff -ruN a/tb/xdp_tb.sv b/tb/xdp_tb.sv
---- a/tb/xdp_tb.sv	2026-12-22 09:54:02.995976812 +0000
-+++ b/tb/xdp_tb.sv	2026-12-22 12:17:31.799337887 +0000
+--- a/tb/xdp_tb.sv	2026-12-22 19:46:39.289339328 +0000
++++ b/tb/xdp_tb.sv	2026-12-22 19:46:42.190921168 +0000
 @@ -23,6 +23,7 @@
    localparam bit [11:0] ADDR_EVENT      = 12'h008;
    localparam bit [11:0] ADDR_IRQ_ENABLE = 12'h00c;
@@ -57,7 +57,7 @@ diff -ruN a/tb/xdp_tb.sv b/tb/xdp_tb.sv
    localparam bit [11:0] ADDR_SPILL_LO   = 12'h018;
    localparam bit [11:0] ADDR_SPILL_HI   = 12'h01c;
    localparam bit [11:0] ADDR_PROFILE0   = 12'h020;
-@@ -1201,6 +1202,92 @@
+@@ -1201,6 +1202,96 @@
        fail($sformatf("%0d updates displaced, the run needs at least %0d to reach the pending buffer", count, displace_minimum));
    endtask
  
@@ -70,6 +70,10 @@ diff -ruN a/tb/xdp_tb.sv b/tb/xdp_tb.sv
 +  int pending_reads       = 0;
 +  int pending_level_max   = 0;
 +  int pending_peak_max    = 0;
++  // Streams without writes to PENDING_LEVEL whose peak reached a full
++  // buffer; whether one stream fills it depends on the random write
++  // channel, so a test asks it of one of its streams
++  int pending_full_streams = 0;
 +  int pending_clears      = 0;
 +  int pending_busy_clears = 0;
 +  int pending_rises       = 0;
@@ -150,7 +154,7 @@ diff -ruN a/tb/xdp_tb.sv b/tb/xdp_tb.sv
    // ==========================================================================
    // Resets
    // ==========================================================================
-@@ -1211,7 +1298,8 @@
+@@ -1211,7 +1302,8 @@
      #(clk_period_ns * 0.37);
      rst_n = 1'b0;
      core_resets++;
@@ -160,7 +164,7 @@ diff -ruN a/tb/xdp_tb.sv b/tb/xdp_tb.sv
      repeat (edges) @(posedge clk);
      #(clk_period_ns * 0.61);
      rst_n = 1'b1;
-@@ -1227,7 +1315,7 @@
+@@ -1227,7 +1319,7 @@
      rst_n    = 1'b1;
      fw_rst_n = 1'b1;
      repeat (4) @(posedge fw_clk);
@@ -169,7 +173,7 @@ diff -ruN a/tb/xdp_tb.sv b/tb/xdp_tb.sv
      reg_write(ADDR_IRQ_ENABLE, EV_ALL);
    endtask
  
-@@ -1656,10 +1744,13 @@
+@@ -1656,10 +1748,13 @@
      int          waited;
  
      // register map
@@ -186,7 +190,7 @@ diff -ruN a/tb/xdp_tb.sv b/tb/xdp_tb.sv
      reg_write(ADDR_SPILL_LO, 32'hffff_ffff);
      expect_reg(ADDR_SPILL_LO, 32'hffff_f000, "SPILL_ADDR_LO reserved bits");
      reg_write(ADDR_SPILL_HI, 32'hffff_ffff);
-@@ -1926,7 +2017,7 @@
+@@ -1926,7 +2021,7 @@
      expect_reg(ADDR_IRQ_ENABLE, 0, "IRQ_ENABLE after core reset");
      expect_reg(ADDR_PROFILE0, 0, "PROFILE0 after core reset");
      expect_reg(slot_reg(1, SLOT_MASK), 0, "SLOT1_MASK after core reset");
@@ -195,7 +199,7 @@ diff -ruN a/tb/xdp_tb.sv b/tb/xdp_tb.sv
      reg_write(ADDR_IRQ_ENABLE, EV_ALL);
      write_profile(0, 77, 2);
      write_table(0, TABLE_FULL_A, 4);
-@@ -2012,8 +2103,9 @@
+@@ -2012,8 +2107,9 @@
  
      // first cycle after reset: a register access and the rest of the unit
      reg_read(ADDR_ID, value);
@@ -206,7 +210,7 @@ diff -ruN a/tb/xdp_tb.sv b/tb/xdp_tb.sv
      if (!early_done || ack_rise_time < core_release_time)
        fail("register read raised in core reset was acknowledged before the reset ended (interface section 6)");
      wait_units(last, "rest of the unit after reset");
-@@ -2042,9 +2134,10 @@
+@@ -2042,9 +2138,10 @@
      while (wr_valid)
        @(posedge clk);
      core_reset(12);
@@ -220,7 +224,7 @@ diff -ruN a/tb/xdp_tb.sv b/tb/xdp_tb.sv
      reset_config();
      open_stripe(0, w);
      host_hold = 1'b0;
-@@ -2177,8 +2270,9 @@
+@@ -2177,8 +2274,9 @@
      wait_started(last - 3, "stream");
      fw_reset_during(1'b0, slot_reg(1, SLOT_STATUS), 0, 1'b0);
      reg_read(ADDR_ID, value);
@@ -231,7 +235,7 @@ diff -ruN a/tb/xdp_tb.sv b/tb/xdp_tb.sv
      expect_reg(ADDR_IRQ_ENABLE, EV_ALL, "IRQ_ENABLE kept over a firmware reset");
      expect_reg(ADDR_EVENT, EV_CMD_REFUSED, "EVENT kept over a firmware reset", EV_CMD_REFUSED);
      reg_write(ADDR_EVENT, EV_CMD_REFUSED);
-@@ -2306,12 +2400,22 @@
+@@ -2306,12 +2404,22 @@
    // Slots 1 and 2 take three columns each at the reset limit. Then, at a
    // wait limit of 1, slots 0 and 3 take a stream while slot 1 is closed and
    // read out and slot 2 is evicted. The count must grow in every unit.
@@ -256,7 +260,7 @@ diff -ruN a/tb/xdp_tb.sv b/tb/xdp_tb.sv
  
      write_profile(0, 37, 1);
      write_profile(1, 90, 2);
-@@ -2346,6 +2450,16 @@
+@@ -2346,6 +2454,16 @@
      open_stripe(3, s3);
      settle();
      write_wait_limit(1);
@@ -273,7 +277,7 @@ diff -ruN a/tb/xdp_tb.sv b/tb/xdp_tb.sv
  
      host_idle_percent = 0;
      measure_blocks    = 1'b1;
-@@ -2361,12 +2475,14 @@
+@@ -2361,12 +2479,14 @@
      wait_started(first + 1, "second unit of the stream");
      close_stripe(1);
      evict_stripe(2, displace_address[2]);
@@ -288,7 +292,7 @@ diff -ruN a/tb/xdp_tb.sv b/tb/xdp_tb.sv
      measure_blocks = 1'b0;
      read_displaced(count);
      samples.push_back(count);
-@@ -2384,6 +2500,26 @@
+@@ -2384,6 +2504,31 @@
      finish_close(1);
      finish_evict(2, e2, displace_address[2], mask);
  
@@ -302,9 +306,14 @@ diff -ruN a/tb/xdp_tb.sv b/tb/xdp_tb.sv
 +    if (pending_level_of(value) != 0)
 +      fail($sformatf("PENDING_LEVEL level %0d once the stream, the close and the eviction have ended; every pending entry is written back before a slot is quiet (interface section 3.8)",
 +                     pending_level_of(value)));
-+    if (!pending_clears && pending_peak_of(value) != PENDING_ENTRIES)
-+      fail($sformatf("PENDING_LEVEL peak %0d after a stream at wait limit 1 that fills the pending buffer, expected %0d",
++    if (!pending_clears && pending_peak_of(value) < pending_level_max)
++      fail($sformatf("PENDING_LEVEL peak %0d after a stream at wait limit 1 in which a read showed level %0d",
++                     pending_peak_of(value), pending_level_max));
++    if (!pending_clears && pending_peak_of(value) > PENDING_ENTRIES)
++      fail($sformatf("PENDING_LEVEL peak %0d after a stream at wait limit 1, more than the %0d entries",
 +                     pending_peak_of(value), PENDING_ENTRIES));
++    if (!pending_clears && pending_peak_of(value) == PENDING_ENTRIES)
++      pending_full_streams++;
 +    if (pending_clears && pending_busy_clears == busy_clears)
 +      fail("no write to PENDING_LEVEL found the pending buffer in use during the stream");
 +    clear_pending_peak(32'h0);
@@ -315,16 +324,29 @@ diff -ruN a/tb/xdp_tb.sv b/tb/xdp_tb.sv
      read_displaced(count);
      note($sformatf("stream under readout and eviction: %0d displacements", count));
      if (count < 100)
-@@ -2405,7 +2541,7 @@
+@@ -2403,9 +2548,10 @@
+     // Whether a pending entry waits long enough to hold the next unit of its
+     // slot depends on how the engines' requests fall against the lanes, so
      // the stream is repeated with four write channel rates.
-     displace_minimum = 400;
+-    displace_minimum = 400;
++    displace_minimum     = 400;
++    pending_full_streams = 0;
      foreach (write_ready[i]) begin
 -      stream_under_background(1'b1, write_ready[i], e1, e2, s0, s3, mask);
 +      stream_under_background(1'b1, write_ready[i], i % 2 == 1, e1, e2, s0, s3, mask);
        write_wait_limit(WAIT_LIMIT_RESET);
        close_stripe(0);
        close_stripe(3);
-@@ -2521,10 +2657,13 @@
+@@ -2415,6 +2561,8 @@
+       displaced_earlier += count;
+       reg_write(ADDR_DISPLACED, 32'h0);
+     end
++    if (pending_full_streams == 0)
++      fail($sformatf("no stream at wait limit 1 left PENDING_LEVEL's peak at %0d, a full pending buffer", PENDING_ENTRIES));
+     wind_down();
+   endtask
+ 
+@@ -2521,10 +2669,13 @@
      bit [27:0]   mask;
      bit [27:0]   e2_mask;
      bit [31:0]   limit_writes [8] = '{32'h0, 32'h1, 32'h11, 32'hffff_ffe7, 32'h1f, 32'h20, 32'h10, 32'h2};
@@ -338,16 +360,21 @@ diff -ruN a/tb/xdp_tb.sv b/tb/xdp_tb.sv
      foreach (limit_writes[i])
        write_wait_limit(limit_writes[i]);
      expect_reg(ADDR_WAIT_LIMIT, 32'(wait_limit), "WAIT_LIMIT read twice");
-@@ -2533,7 +2672,7 @@
+@@ -2532,8 +2683,11 @@
+     expect_reg(ADDR_DISPLACED, 0, "DISPLACE_COUNT after a write with no displacement");
      write_wait_limit(WAIT_LIMIT_RESET);
  
-     displace_minimum = 200;
+-    displace_minimum = 200;
 -    stream_under_background(1'b0, 25, e1, e2, s0, s3, e2_mask);
++    displace_minimum     = 200;
++    pending_full_streams = 0;
 +    stream_under_background(1'b0, 25, 1'b0, e1, e2, s0, s3, e2_mask);
++    if (pending_full_streams == 0)
++      fail($sformatf("the stream at wait limit 1 left PENDING_LEVEL's peak below %0d, a full pending buffer", PENDING_ENTRIES));
  
      // The host pauses now and then from here on, so that the lanes' bank
      // pattern also moves against the engines
-@@ -2593,6 +2732,20 @@
+@@ -2593,6 +2747,20 @@
        fail($sformatf("%0d updates displaced after the limit went back to %0d", count - start_count, WAIT_LIMIT_RESET));
      finish_evict(2, e2, displace_address[2], mask);
      finish_close(1);
@@ -368,7 +395,7 @@ diff -ruN a/tb/xdp_tb.sv b/tb/xdp_tb.sv
      refill_at_raised_limit(e2, mask);
      wind_down();
  
-@@ -2600,7 +2753,14 @@
+@@ -2600,7 +2768,14 @@
      read_displaced(count);
      displaced_earlier += count;
      write_wait_limit(5);
@@ -384,8 +411,8 @@ diff -ruN a/tb/xdp_tb.sv b/tb/xdp_tb.sv
      expect_reg(ADDR_WAIT_LIMIT, 32'(wait_limit), "WAIT_LIMIT after core reset");
      expect_reg(ADDR_DISPLACED, 0, "DISPLACE_COUNT after core reset");
 diff -ruN a/tb/xdp_xcheck_tb.sv b/tb/xdp_xcheck_tb.sv
---- a/tb/xdp_xcheck_tb.sv	2026-12-22 09:54:02.995976812 +0000
-+++ b/tb/xdp_xcheck_tb.sv	2026-12-22 12:00:17.428885921 +0000
+--- a/tb/xdp_xcheck_tb.sv	2026-12-22 19:46:39.289527752 +0000
++++ b/tb/xdp_xcheck_tb.sv	2026-12-22 19:46:39.292972200 +0000
 @@ -20,7 +20,7 @@
    localparam int  ACK_TIMEOUT   = 200;
  
