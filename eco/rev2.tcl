@@ -132,7 +132,9 @@ foreach entry $patch_registers {
   lassign $entry name master pins
   regexp {^([A-Za-z0-9]+)(_ASAP7_75t_[A-Z]+)$} $master -> base suffix
   set twin [$db findMaster [dict get $scan_twins $base]$suffix]
-  set inst [odb::dbInst_create $block $twin $name]
+  # named as the release's registers are, with the brackets escaped, so
+  # that the DEF and the parasitics name it as the netlist does
+  set inst [odb::dbInst_create $block $twin [string map {[ \\[ ] \\]} $name]]
   foreach pin_entry $pins {
     lassign $pin_entry pin reference
     if {[lindex $reference 0] eq "peer"} {
