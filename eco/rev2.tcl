@@ -105,6 +105,13 @@ proc tap_pin {reference} {
     set net [odb::dbNet_create $block "rev2_[$inst getId]_$pin"]
     $iterm connect $net
   }
+  # A new register of the patch is read on its own net: it is not placed
+  # yet, and a tap beside it stood at the die's corner and drew
+  # pending_peak[1] and two gates of the read mux there
+  if {![dict exists $::start_places [$inst getName]]} {
+    touch $net
+    return $net
+  }
   set index [dict size $::tap_nets]
   set tap [odb::dbInst_create $block [[ord::get_db] findMaster $::eco_tap_master] "rev2_tap_$index"]
   set tapped [odb::dbNet_create $block "rev2_tap_net_$index"]

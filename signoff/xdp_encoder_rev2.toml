@@ -18,7 +18,7 @@ gds   = "build/rev2/final/xdp_encoder.gds"
 [frozen]
 start  = "build/xdp_encoder/final/xdp_encoder.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 changes the register block by a functional ECO on the routed database of release 1.0; except lists what the ECO adds to the clock tree (the six new flops of the patch and the 103 spare flops, whose clock pins are tied low) and the cells of the old read mux that its sweep removes"
+reason = "release 1.1 changes the register block by a functional ECO on the routed database of release 1.0; except lists what the ECO adds to the clock tree (the six new flops of the patch and the 102 spare flops, whose clock pins are tied low) and the cells of the old read mux that its sweep removes"
 except = [
   "u_pending.level*",
   "u_regs.pending_peak*",
@@ -427,9 +427,9 @@ built     = "build/rev2/views/xdp_encoder.pins"
 # figure (+42.2 ps) and hold at least at release 1.0's first signed-off
 # figure (+9.2 ps). The bounds on cells added and removed and on nets
 # rerouted follow from the patch and the spares (record of the revision 2
-# ECO): 808 cells of the patch (6 flops, 415 gates, 387 taps), 6 delay
-# cells on the new flops' scan outputs and 927 spare cells, with room for
-# 59 cells of repair; the 307 gates of the old read
+# ECO): 802 cells of the patch (6 flops, 415 gates, 381 taps), 6 delay
+# cells on the new flops' scan outputs and 918 spare cells, with room for
+# 74 cells of repair; the 307 gates of the old read
 # mux that the sweep removes, and no other; the 1,291 nets whose pins the
 # patch changes, and as many again that the router rewires beside them.
 [[goal]]
