@@ -546,40 +546,41 @@ Nothing else in the register map, the ports or the protocols changes.
 - Outline, pins and pin order: unchanged. The LEF abstract's macro header,
   size and every pin equal release 1.0's, and the pin order file of the ECO
   equals ``views/xdp_encoder.pins``. The top's floorplan needs no change.
-- LEF obstructions: 79,657 rectangles against 79,510. The changes are on
+- LEF obstructions: 79,508 rectangles against 79,510. The changes are on
   M2 to M7 and on the cell layers, inside the block, where the ECO routed
   and placed. The top routes over the block as section 9 says.
 - Liberty models (``views/rev2/xdp_encoder_{SS,TT,FF}.lib``): the same
-  1,153 pins and 1,558 timing arcs. Area is 43,150.9 um2 against 43,013.0.
-  The largest changes at SS are listed below; all other arc values move by
-  less than 5 ps (591 arcs by more than 1 ps, mostly on ``wr_data`` and
-  ``reg_rdata``).
+  1,153 pins and 1,558 timing arcs. Area is 43,150.7 um2 against 43,013.0.
+  The largest changes at SS are listed below. Every other table entry
+  moves by less than 7 ps, and 743 arcs by more than 1 ps, most of them on
+  ``wr_data`` (up to 4 ps) and the register port.
 
 ==============================  ===========  ===========  ==========
-Arc at SS                       Release 1.0  Release 1.1  Change
+Arc at SS (largest entry)       Release 1.0  Release 1.1  Change
 ==============================  ===========  ===========  ==========
-``fw_clk`` minimum period       757.5 ps     784.2 ps     +26.7 ps
-``reg_req`` setup, rise         439.1 ps     465.1 ps     +26.0 ps
-``reg_req`` setup, fall         382.5 ps     404.8 ps     +22.3 ps
-``reg_wdata[4]`` setup, rise    43.4 ps      52.3 ps      +8.9 ps
-``reg_wdata[4]`` hold, rise     77.3 ps      70.5 ps      -6.8 ps
+``fw_clk`` minimum period       757.5 ps     777.3 ps     +19.8 ps
+``reg_req`` setup, rise         439.1 ps     457.7 ps     +18.6 ps
+``reg_req`` setup, fall         382.5 ps     397.5 ps     +15.0 ps
+``clk`` minimum period          890.1 ps     902.4 ps     +12.3 ps
+``reg_rdata[30]`` clock to out  566.9 ps     568.3 ps     +1.4 ps
 ==============================  ===========  ===========  ==========
 
-  The firmware clock's period is 2,500 ps, so these stay far inside it. At
-  FF the same arcs move by up to 11.6 ps. Input pin loads change by at most
-  2.2 fF (``scan_in[2]``, 15.7 to 18.0 fF, at SS). That pin's net was
-  rewired by the router beside the patch.
+  The ``clk`` figure stays below its period of 937.5 ps, and the firmware
+  clock's period is 2,500 ps. One entry of ``reg_rdata[30]``'s table moves
+  by 32 ps, and its largest entry by 1.4 ps. At
+  FF the arcs move by up to 13.6 ps. Input pin loads change by at most
+  3.2 fF (``scan_in[2]``, 15.7 to 18.9 fF, at SS). That pin's net has the
+  same pins as before, and the router rewired it beside the patch.
 - Hold and clocks: the ECO added 6 flops on existing leaves of ``clk`` and
   changed no clock buffer. Port budgets count from the same registers as in
   section 4.
 - Scan: the 6 new flops join existing chains, each through a delay cell
   ahead of the chain flop nearest to it. There are still 16 chains, now of
-  974 to 978 flops (974 to 975 at release 1.0). Chains 0 and 4 grew by
+  974 to 978 flops (974 to 975 at release 1.0). Chains 4 and 5 grew by
   three flops, to 978, and since every scan flop passes its data inverted,
   they no longer invert: a tester's patterns for these two chains change.
   The other chains keep the lengths and polarity that section 7 lists. The
-  scan ports and the shift
-  procedure are unchanged.
+  scan ports and the shift procedure are unchanged.
 
 15.3 Spare cells
 ----------------
