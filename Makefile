@@ -392,3 +392,9 @@ rev2-signoff: rev2-finish rev2-views
 	wait $$signoff_pid; signoff_status=$$?; \
 	tail -3 $(REV2_SIGNOFF_LOG); \
 	test $$signoff_status -eq 0 -a $$checks_status -eq 0
+
+# Picture of the ECO for the README: the patch red, the spare cells blue
+.PHONY: rev2-picture
+rev2-picture: $(REV2_GDS)
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd def_path=$(REV2_DIR)/final/$(DESIGN).def \
+	    -rd png_path=doc/rev2_layout.png -r eco/picture.py
