@@ -195,5 +195,45 @@ control logic) then passed in ``--only`` runs.
 7 Whole run
 ===========
 
-Not yet run at the time of this section; see the README for the run that
-closes release 1.1.
+``make rev2-signoff SIGNOFF_FLAGS='--record -j 10'`` ran at commit
+``317f708`` from 20:30 to 21:52 UTC on 2026-12-22 (runs/signoff-rev2.txt).
+The database, views and netlist had been built by the same make rules a
+few minutes before, and the run rebuilt none of them. The verdict was
+**SIGNOFF PASS**, with 30 checks passed and four not applicable: antenna,
+levels, faults, and record, whose figures this first run wrote to
+runs/signoff.csv.
+
+=========================  =======================  ===========================
+Figure                     Release 1.0              Release 1.1 (ECO)
+=========================  =======================  ===========================
+Cells added                --                       1,759
+Cells removed              --                       307
+Cells resized              --                       0 (start cells)
+Cells moved                --                       0
+Nets rerouted              --                       2,357
+Setup, SS                  +42.2 ps                 +43.5 ps
+Hold, FF                   +11.0 ps                 +11.0 ps
+Flow setup (own RC), SS    +38.1 ps                 +34.1 ps
+Synthesized cells          56,093                   55,783
+Cell area                  11,769.8 um2             11,907.6 um2
+Power (workload, SS)       131.72 mW                131.75 mW
+IR drop, VDD and VSS       1.74%, 1.88%             1.74%, 1.88%
+Port skew on clk, SS       25.4 ps                  25.5 ps
+=========================  =======================  ===========================
+
+The 1,759 added cells are the 802 of the patch, 6 delay cells, 918 spare
+cells and 33 of repair. Cells resized counts start cells only: repair
+resized new cells of the patch, which frozen does not count. The project's
+checks all passed beside it, as listed below.
+
+===================  ==========================================================
+Check                Result
+===================  ==========================================================
+Banned cells         0 of 3,302,405 instances in 5 netlists and DEF files of
+                     the revision (synthesis, ECO stage, final)
+Scan shift           16 of 16 chains on the final netlist, 1,012 cycles
+Four-state check     5,640 samples of the control outputs, 0 failures, on the
+                     patched RTL and bench
+Floorplan, final     pass on the ECO stage's and the final DEF
+Clock report         pass
+===================  ==========================================================

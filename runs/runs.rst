@@ -196,4 +196,8 @@ Run   Record                                           Decision
       detailed routing                                 333 for three changes at the channel mouth)
 --    Release 1.0 from a clean checkout of             run 33's flow released as 1.0; make signoff
       ``008ef77``                                      SIGNOFF PASS, --release SIGNOFF PASS
+--    Revision 2 ECO on release 1.0's database         ECO at ``317f708``: 0 start cells moved, 1,759
+      (rev2-eco.rst)                                   added, 307 removed, 2,357 nets rerouted,
+                                                       setup +43.5 ps, hold +11.0 ps; whole run
+                                                       SIGNOFF PASS
 ====  ===============================================  ===============================================

@@ -59,21 +59,78 @@ their power is what Liberty and the added macro power state.
 
 ## Status
 
-**Release 1.1 (revision 2) is in progress and not signed off.** It adds
-PENDING_LEVEL (0x014) and ID 0x5844_5032 as a functional ECO on the routed
-database of release 1.0 (`make rev2-finish`): the patches in `eco/rev2/` are
-applied to a copy of the released RTL and bench, the copy is synthesized
-again, and `eco/rev2.tcl` copies the changed registers' fan-in cones into
-the release database, places them with every start cell locked, stitches
-the six new flops into the chains, adds 103 clusters of spare cells
-(927 cells) and reroutes only the touched nets. A trial build of the ECO
-(runs/rev2-eco.rst) moved no start cell, routed with 0 violations and read
-setup +12.9 ps and hold +12.0 ps by the flow's extraction; the setup goal of
-the ECO configuration (+37.2 ps) is not met yet. The ECO configuration
-(`signoff/xdp_encoder_rev2.toml`) has passed lock, design and bench only; no
-whole run, views or `--release` run exists for it. Release 1.0 below is
-unchanged, and `make signoff` still builds and signs it off.
+**Release 1.1 (revision 2) is built and signed off by a whole run; its
+`--release` run is not run yet.** Revision 2 adds PENDING_LEVEL (0x014) and ID
+0x5844_5032 (doc/interface.rst, section 3.9; doc/spec.rst, section 6). It is
+made as a functional ECO on the routed database of release 1.0, which make
+rebuilds from the released files:
 
+- the patches in `eco/rev2/` are applied to a copy of the released RTL and
+  bench, and the copy is synthesized again;
+- `eco/rev2.tcl` copies the fan-in cones of the changed registers into the
+  release database with every start cell locked: 415 gates, 6 flops and
+  381 tap buffers. It sweeps the 307 gates of the old read mux, and
+  stitches the new flops into the chains through delay cells;
+- `eco/spare_cells.tcl` adds 102 clusters of spare cells (918 cells,
+  about 1% of the instances). They are denser over the register block,
+  dispatch, spill, close and readout, and their list is in
+  doc/integration.rst, section 15.3;
+- the touched nets are rerouted, and repair on the extracted wires touches
+  only new cells.
+
+`make rev2-signoff SIGNOFF_FLAGS='--record -j 10'` built it and ran the
+whole sign-off of `signoff/xdp_encoder_rev2.toml` beside the project's
+checks on the ECO database. The figures come from that run at commit
+`317f708` (runs/signoff-rev2.txt):
+
+| Item | Goal | Result |
+|---|---|---|
+| Verdict | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks passed; not applicable: antenna, levels, faults, record (figures written by `--record`) |
+| Start cells moved | 0 | 0 |
+| Cells added | at most 1,800 | 1,759 |
+| Cells removed | at most 307 | 307 |
+| Cells resized | (reported) | 0 start cells |
+| Nets rerouted | at most 2,582 | 2,357 |
+| Setup at SS | at least +37.2 ps | +43.5 ps (`pt_ready` into `u_ingress.u_pt_out.skid_count[2]`; release 1.0: +42.2) |
+| Hold at FF | at least +9.2 ps | +11.0 ps in both modes (release 1.0: +11.0) |
+| Coverage of the patched RTL | 90% lines and branches | 99.5% lines, 99.1% branches |
+| Mutants of the patched RTL | 85% all, 70% control | 100% all (30 of 30), 85% control (17 of 20) |
+| IR drop, power | 2%; (reported) | VDD 1.74%, VSS 1.88%; 131.8 mW (estimates) |
+| Hand-off views | rebuilt from the committed files | LEF, three Liberty models and release 1.0's pin order equal the built ones (5 of 5) |
+| Project checks | pass | banned cells 0 of 3,302,405 instances in 5 netlists and DEF files; scan shift 16 of 16 chains; four-state check 5,640 samples, 0 failures; floorplan and final checks pass; clock report passes |
+
+Against release 1.0, the hand-off views keep the LEF abstract's size and
+pins and the pin order. Its obstructions differ inside the block, and the
+Liberty models change by up to 19.8 ps on the firmware port (doc/integration.rst,
+section 15). Chains 4 and 5 are three flops longer and no longer invert.
+The views that changed are committed in `views/rev2/`, and sign-off's
+rebuilt check compared them with the ECO's build. The record is
+runs/rev2-eco.rst, and the picture below shows the patch (red) and the
+spare cells (blue) on the block (`make rev2-picture`).
+
+![Revision 2 ECO](doc/rev2_layout.png)
+
+Open for release 1.1:
+
+- The `--release` run of the ECO configuration is not run. Release 1.1
+  has no release commit until it passes.
+- The ECO loses 3 to 5 ps of the flow's setup figure on release 1.0's own
+  worst path (`pt_ready` into `u_ingress.u_pt_out.skid_count[2]`). New
+  wires in the register block couple onto the clock branch from which that
+  port's budget is counted. Sign-off still reads +43.5 ps.
+- The flow read +30.9 ps of hold on the shift path from
+  `u_pending.level[2]` into the next chain flop, while sign-off read
+  -9.0 ps at every corner. A delay cell now follows each new flop. The
+  cause of the difference is not traced.
+- The placement of the patch follows its neighbours. The peak register
+  stands beside the lanes, and its outputs run to the read mux in the
+  register block. The dispatch unit holds one spare cluster only, since the
+  cluster count comes from a pitch search.
+- Bench weaknesses of revision 2: a write that loads a wrong peak that no
+  later read sees is not caught, and the exact cycle of a write against a
+  reservation cannot be aimed from the ports. Whether one stream at wait
+  limit 1 fills the pending buffer depends on the random write channel:
+  each test asks it of one of its streams.
 
 **Release 1.0 is commit `008ef77`.** In a fresh clone of that commit with an
 empty build folder, `make signoff` ended **SIGNOFF PASS**, with 30 checks
@@ -207,6 +264,10 @@ sign-off of the placed DEF. It ends with a line `N passed, N failed`.
 | `make clock-report` | clock arrivals at the port registers and the memories |
 | `make check-floorplan` | floorplan and scan targets of the placed design |
 | `make equiv` | equivalence of a netlist with the RTL |
+| `make rev2-finish` | release 1.1: the patched RTL synthesized, the ECO on release 1.0's routed database, final DEF, netlist and GDS in `build/rev2/` |
+| `make rev2-views` | hand-off views of release 1.1 in `build/rev2/views/`; `make rev2-commit-views` copies those that changed into `views/rev2/` |
+| `make rev2-signoff` | the whole sign-off of `signoff/xdp_encoder_rev2.toml` beside the project's checks on the ECO database |
+| `make rev2-picture` | the picture of the ECO's patch and spare cells, `doc/rev2_layout.png` |
 | `make ci` | every landing check |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
@@ -229,3 +290,4 @@ Open tools draw the pictures and merge the GDS (KLayout, OpenROAD).
 | [doc/floorplan.rst](doc/floorplan.rst) | floorplan, channels, pins and power grid |
 | [doc/integration.rst](doc/integration.rst) | hand-off datasheet for the controller's top: views, pins, budgets, clocks, resets, scan, power, exceptions and abstract timing |
 | [runs/runs.rst](runs/runs.rst) | layout runs and their records |
+| [runs/rev2-eco.rst](runs/rev2-eco.rst) | record of the revision 2 ECO (release 1.1) |
