@@ -237,3 +237,11 @@ Four-state check     5,640 samples of the control outputs, 0 failures, on the
 Floorplan, final     pass on the ECO stage's and the final DEF
 Clock report         pass
 ===================  ==========================================================
+
+8 Release run
+=============
+
+``signoff run signoff/xdp_encoder_rev2.toml --release -j 10`` ran on the
+same build from 21:53 UTC (1 h 12 min) after the figures of the whole run were
+committed, and ended **SIGNOFF PASS, 31 checks passed, not applicable: antenna, levels, faults** (runs/signoff-rev2-release.txt). It ran
+in the main checkout with its build folder, not in a fresh clone.

@@ -199,5 +199,5 @@ Run   Record                                           Decision
 --    Revision 2 ECO on release 1.0's database         ECO at ``317f708``: 0 start cells moved, 1,759
       (rev2-eco.rst)                                   added, 307 removed, 2,357 nets rerouted,
                                                        setup +43.5 ps, hold +11.0 ps; whole run
-                                                       SIGNOFF PASS
+                                                       SIGNOFF PASS, --release SIGNOFF PASS
 ====  ===============================================  ===============================================

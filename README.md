@@ -59,8 +59,8 @@ their power is what Liberty and the added macro power state.
 
 ## Status
 
-**Release 1.1 (revision 2) is built and signed off by a whole run; its
-`--release` run is not run yet.** Revision 2 adds PENDING_LEVEL (0x014) and ID
+**Release 1.1 (revision 2) is signed off: its whole run and its `--release`
+run both ended SIGNOFF PASS.** Revision 2 adds PENDING_LEVEL (0x014) and ID
 0x5844_5032 (doc/interface.rst, section 3.9; doc/spec.rst, section 6). It is
 made as a functional ECO on the routed database of release 1.0, which make
 rebuilds from the released files:
@@ -112,8 +112,11 @@ spare cells (blue) on the block (`make rev2-picture`).
 
 Open for release 1.1:
 
-- The `--release` run of the ECO configuration is not run. Release 1.1
-  has no release commit until it passes.
+- Release 1.1 is this commit's design: the `--release` run of the ECO
+  configuration (`signoff run signoff/xdp_encoder_rev2.toml --release -j 10`,
+  from 21:53 UTC on the same build, 1 h 12 min) ended **SIGNOFF PASS, 31 checks passed, not applicable: antenna, levels, faults**
+  (runs/signoff-rev2-release.txt). It ran in the main checkout, not in a
+  fresh clone as release 1.0's did.
 - The ECO loses 3 to 5 ps of the flow's setup figure on release 1.0's own
   worst path (`pt_ready` into `u_ingress.u_pt_out.skid_count[2]`). New
   wires in the register block couple onto the clock branch from which that
