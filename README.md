@@ -110,13 +110,17 @@ spare cells (blue) on the block (`make rev2-picture`).
 
 ![Revision 2 ECO](doc/rev2_layout.png)
 
+The `--release` run of the ECO configuration (`signoff run
+signoff/xdp_encoder_rev2.toml --release -j 10`, from 21:53 UTC on the same
+build, 1 h 12 min) ended **SIGNOFF PASS**, 31 checks passed, not applicable:
+antenna, levels, faults (runs/signoff-rev2-release.txt). It ran in the main
+checkout, not in a fresh clone as release 1.0's did. Release 1.1 is the
+commit that adds this paragraph. Its design, views and scripts are those of
+`317f708`. The commits after it add the picture target (`make
+rev2-picture`) and change documents and records only.
+
 Open for release 1.1:
 
-- Release 1.1 is this commit's design: the `--release` run of the ECO
-  configuration (`signoff run signoff/xdp_encoder_rev2.toml --release -j 10`,
-  from 21:53 UTC on the same build, 1 h 12 min) ended **SIGNOFF PASS, 31 checks passed, not applicable: antenna, levels, faults**
-  (runs/signoff-rev2-release.txt). It ran in the main checkout, not in a
-  fresh clone as release 1.0's did.
 - The ECO loses 3 to 5 ps of the flow's setup figure on release 1.0's own
   worst path (`pt_ready` into `u_ingress.u_pt_out.skid_count[2]`). New
   wires in the register block couple onto the clock branch from which that
