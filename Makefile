@@ -206,8 +206,10 @@ picture: $(FINAL_DIR)/$(DESIGN).gds
 	    || { echo "picture: place_layout.png is not under $(PICTURE_DOC_SIZE) bytes"; exit 1; }
 	cp $(PNR_DIR)/pictures/place_layout.png $(PICTURE_DOC)
 
-# ---------------------------------------------------------------- sign-off
-# The whole sign-off run goes in the background with its own log, while the
+# ---------------------------------------------------------------- sign-off of release 1.0
+# Release 1.0's database before the ECOs, with its own configuration. The
+# delivered design's sign-off is make signoff, below the ECOs. The whole
+# sign-off run goes in the background with its own log, while the
 # project's checks run beside it. Each check is run even when one fails.
 # The checks judge the layout that finish left and never rebuild a stage,
 # since a changed input would otherwise start the flow under the running
@@ -221,8 +223,8 @@ CHECK_AS_BUILT := $(addprefix -o ,$(SYNTH_NETLIST) $(CELL_APPROVED) \
                     $(foreach stage,floorplan pdn place cts groute route eco,$(PNR_DIR)/$(stage)/$(DESIGN).odb) \
                     $(FINAL_DIR)/$(DESIGN).gds)
 
-.PHONY: signoff project-checks
-signoff: finish views
+.PHONY: base-signoff
+base-signoff: finish views
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1 & signoff_pid=$$!; \
 	failed=""; \
 	for check in $(PROJECT_CHECKS); do \
@@ -252,7 +254,7 @@ ci:
 # above still builds release 1.0. The RTL and bench of revision 2 are the
 # released files with the patches of eco/rev2 applied to a copy, which is
 # synthesized again. The gates that drive the changed registers are then
-# copied from that netlist into the released database by eco/rev2.tcl.
+# copied from that netlist into the released database by eco/functional.tcl.
 REV2_DIR      := build/rev2
 REV2_SRC      := $(REV2_DIR)/src
 REV2_PATCHES  := eco/rev2/rtl.patch eco/rev2/bench.patch
@@ -310,8 +312,9 @@ $(REV2_PATCH): $(SYNTH_NETLIST) $(REV2_NETLIST) eco/cone_patch.py
 
 rev2-patch: $(REV2_PATCH)
 
+ECO_SCRIPTS := eco/functional.tcl $(addprefix $(FLOW_DIR)/,setup.tcl scan.tcl)
 REV2_INPUTS := $(RELEASE_DB) $(REV2_PATCH) $(SDC_FILES) $(DONT_USE) $(PNR_HOOK_FILES) $(ECO_HOOK_FILES) \
-               eco/rev2.tcl eco/spare_cells.tcl $(addprefix $(FLOW_DIR)/,setup.tcl scan.tcl)
+               $(ECO_SCRIPTS) eco/spare_cells.tcl
 
 $(REV2_DIR)/rev2/inputs.sha256: $(REV2_INPUTS) FORCE
 	@mkdir -p $(@D)
@@ -320,7 +323,8 @@ $(REV2_DIR)/rev2/inputs.sha256: $(REV2_INPUTS) FORCE
 
 $(REV2_DB): $(REV2_DIR)/rev2/inputs.sha256
 	rm -f $@ $(@D)/$(DESIGN).def
-	RELEASE_DB=$(RELEASE_DB) PATCH_TCL=$(REV2_PATCH) BUILD_DIR=$(REV2_DIR) $(PNR) eco/rev2.tcl
+	ECO_NAME=rev2 ECO_SPARES=1 START_DB=$(RELEASE_DB) PATCH_TCL=$(REV2_PATCH) BUILD_DIR=$(REV2_DIR) \
+	    $(PNR) eco/functional.tcl
 
 rev2: $(REV2_DB)
 
@@ -343,55 +347,160 @@ rev2-commit-views: rev2-views
 	mkdir -p views/rev2
 	cp $(REV2_DIR)/views/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(REV2_DIR)/views/$(DESIGN)_$(corner).lib) views/rev2/
 
-# ---------------------------------------------------------------- revision 2 sign-off
-# Sign-off of the ECO configuration in the background, beside the project's
+# ---------------------------------------------------------------- revision 3
+# The repair of revision 3 is a second functional ECO, on the routed
+# database of revision 2. Its RTL and bench are the released files with the
+# patches of eco/rev2 and then eco/rev3 applied to a copy. eco/cone_match.py
+# finds the changed endpoints and the nets that the patch can reuse by
+# simulating the routed netlist of revision 2 against the new synthesis,
+# and cuts the nets that eco/rev3/cuts.txt names.
+REV3_DIR      := build/rev3
+REV3_SRC      := $(REV3_DIR)/src
+REV3_PATCHES  := $(REV2_PATCHES) eco/rev3/rtl.patch eco/rev3/bench.patch
+REV3_SOURCES  := $(REV2_SOURCES)
+REV3_RTL      := $(addprefix $(REV3_SRC)/,$(RELEASE_RTL))
+REV3_NETLIST  := $(REV3_DIR)/synth/$(DESIGN).v
+REV3_PATCH    := $(REV3_DIR)/patch/patch.tcl
+REV3_DB       := $(REV3_DIR)/rev3/$(DESIGN).odb
+REV3_GDS      := $(REV3_DIR)/final/$(DESIGN).gds
+REV2_NETLIST_ROUTED := $(REV2_DIR)/rev2/$(DESIGN).v
+
+$(REV3_SRC)/inputs.sha256: $(REV3_SOURCES) $(REV3_PATCHES) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(REV3_SOURCES) $(REV3_PATCHES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(REV3_SRC)/applied: $(REV3_SRC)/inputs.sha256
+	rm -rf $(REV3_SRC)/rtl $(REV3_SRC)/tb $(REV3_SRC)/tests
+	mkdir -p $(REV3_SRC)/tests
+	cp -r rtl tb $(REV3_SRC)/
+	cp -r tests/cases $(REV3_SRC)/tests/
+	for patch in $(REV3_PATCHES); do patch -d $(REV3_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+.PHONY: rev3-sources rev3-synth rev3-patch rev3 rev3-finish rev3-views
+rev3-sources: $(REV3_SRC)/applied
+
+$(REV3_SRC)/rtl.sha256: $(REV3_SRC)/applied
+	@sha256sum $(REV3_RTL) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+ifneq ($(SYNTH_DIR),$(REV3_DIR)/synth)
+$(REV3_NETLIST): $(REV3_SRC)/rtl.sha256
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(REV3_DIR)/synth DESIGN_RTL="$(REV3_RTL)"
+endif
+
+rev3-synth: $(REV3_NETLIST)
+
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+$(REV3_PATCH): $(REV2_DB) $(REV3_NETLIST) eco/cone_match.py eco/cone_patch.py eco/rev3/cuts.txt
+	mkdir -p $(@D)
+	python3 eco/cone_match.py $(REV2_NETLIST_ROUTED) $(REV3_NETLIST) \
+	    --lef $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	          $(foreach macro,fakeram7_256x256 fakeram7_64x256 fakeram_32x46,$(KIT_LEF)/$(macro).lef) \
+	    --liberty $(foreach vt,R L SL,$(foreach group,AO OA SIMPLE INVBUF SEQ, \
+	                $(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_2*.lib*))) \
+	    --width 32768 --cut $$(grep -v '^#' eco/rev3/cuts.txt) --tcl $@ --report $(@D)/patch.rpt
+
+rev3-patch: $(REV3_PATCH)
+
+REV3_INPUTS := $(REV2_DB) $(REV3_PATCH) $(SDC_FILES) $(DONT_USE) $(PNR_HOOK_FILES) $(ECO_HOOK_FILES) $(ECO_SCRIPTS)
+
+$(REV3_DIR)/rev3/inputs.sha256: $(REV3_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(REV3_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(REV3_DB): $(REV3_DIR)/rev3/inputs.sha256
+	rm -f $@ $(@D)/$(DESIGN).def
+	ECO_NAME=rev3 ECO_SPARES=0 START_DB=$(REV2_DB) PATCH_TCL=$(REV3_PATCH) BUILD_DIR=$(REV3_DIR) \
+	    $(PNR) eco/functional.tcl
+
+rev3: $(REV3_DB)
+
+ifneq ($(PNR_DIR),$(REV3_DIR))
+$(REV3_GDS): $(REV3_DB) flow/gds.py
+	$(MAKE) --no-print-directory finish PNR_DIR=$(REV3_DIR) FINAL_STAGE=rev3
+endif
+
+rev3-finish: $(REV3_GDS)
+
+rev3-views: $(REV3_GDS)
+	$(MAKE) --no-print-directory views PNR_DIR=$(REV3_DIR) FINAL_STAGE=rev3 VIEW_STAGE=rev3
+
+.PHONY: rev3-commit-views
+rev3-commit-views: rev3-views
+	mkdir -p views/rev3
+	cp $(REV3_DIR)/views/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(REV3_DIR)/views/$(DESIGN)_$(corner).lib) views/rev3/
+
+# ---------------------------------------------------------------- ECO sign-off
+# Sign-off of an ECO configuration in the background, beside the project's
 # checks on the ECO database: banned cells in every netlist and DEF of the
 # revision, scan shift of the 16 chains on the final netlist, the four-state
 # check on the patched RTL and bench, the floorplan check on the ECO stage,
 # the final check and the clock report. Like the release's target, the
-# checks judge what the build left and rebuild nothing.
-REV2_SIGNOFF_LOG  := $(REV2_DIR)/signoff.log
-REV2_CELL_FILES    = $(REV2_NETLIST) $(REV2_DIR)/rev2/$(DESIGN).def $(REV2_DIR)/rev2/$(DESIGN).v \
-                     $(REV2_DIR)/final/$(DESIGN).v $(REV2_DIR)/final/$(DESIGN).def
-REV2_CHECKS       := rev2-check-cells rev2-scan-shift rev2-xcheck rev2-check-floorplan \
-                     rev2-check-final rev2-clock-report
-REV2_AS_BUILT     := $(addprefix -o ,$(SYNTH_NETLIST) $(CELL_APPROVED) $(REV2_SRC)/applied $(REV2_NETLIST) \
-                       $(REV2_PATCH) $(RELEASE_DB) $(REV2_DB) $(REV2_GDS))
+# checks judge what the build left and rebuild nothing. ECO_REV names the
+# revision, and ECO_AS_BUILT the files that make must not rebuild.
+ECO_REV         ?= rev3
+ECO_DIR          = build/$(ECO_REV)
+ECO_SIGNOFF_LOG  = $(ECO_DIR)/signoff.log
+ECO_CELL_FILES   = $(ECO_DIR)/synth/$(DESIGN).v $(ECO_DIR)/$(ECO_REV)/$(DESIGN).def $(ECO_DIR)/$(ECO_REV)/$(DESIGN).v \
+                   $(ECO_DIR)/final/$(DESIGN).v $(ECO_DIR)/final/$(DESIGN).def
+ECO_CHECKS      := eco-check-cells eco-scan-shift eco-xcheck eco-check-floorplan eco-check-final eco-clock-report
+REV2_AS_BUILT   := $(SYNTH_NETLIST) $(CELL_APPROVED) $(REV2_SRC)/applied $(REV2_NETLIST) \
+                   $(REV2_PATCH) $(RELEASE_DB) $(REV2_DB) $(REV2_GDS)
+REV3_AS_BUILT   := $(REV2_AS_BUILT) $(REV3_SRC)/applied $(REV3_NETLIST) $(REV3_PATCH) $(REV3_DB) $(REV3_GDS)
+ECO_AS_BUILT    ?= $(REV3_AS_BUILT)
 
-.PHONY: rev2-signoff rev2-project-checks $(REV2_CHECKS)
-rev2-check-cells:
-	$(MAKE) --no-print-directory check-cells CHECK_CELLS_FILES="$(REV2_CELL_FILES)"
+.PHONY: eco-project-checks $(ECO_CHECKS)
+eco-check-cells:
+	$(MAKE) --no-print-directory check-cells CHECK_CELLS_FILES="$(ECO_CELL_FILES)"
 
-rev2-scan-shift:
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(REV2_DIR)/final/$(DESIGN).v SCAN_DIR=$(REV2_DIR)/scan_shift
+eco-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_DIR)/final/$(DESIGN).v SCAN_DIR=$(ECO_DIR)/scan_shift
 
-rev2-xcheck:
-	$(MAKE) --no-print-directory xcheck XCHECK_RTL="$(REV2_RTL)" XCHECK_TB=$(REV2_SRC)/tb/xdp_xcheck_tb.sv \
-	    XCHECK_DIR=$(REV2_DIR)/xcheck
+eco-xcheck:
+	$(MAKE) --no-print-directory xcheck XCHECK_RTL="$(addprefix $(ECO_DIR)/src/,$(RELEASE_RTL))" \
+	    XCHECK_TB=$(ECO_DIR)/src/tb/xdp_xcheck_tb.sv XCHECK_DIR=$(ECO_DIR)/xcheck
 
-rev2-check-floorplan:
-	BUILD_DIR=$(REV2_DIR) CHECK_STAGE=rev2 $(OPENROAD) -no_init -no_splash -exit -threads 2 scripts/check_floorplan.tcl
+eco-check-floorplan:
+	BUILD_DIR=$(ECO_DIR) CHECK_STAGE=$(ECO_REV) $(OPENROAD) -no_init -no_splash -exit -threads 2 scripts/check_floorplan.tcl
 
-rev2-check-final:
-	BUILD_DIR=$(REV2_DIR) CHECK_STAGE=final $(OPENROAD) -no_init -no_splash -exit -threads 2 scripts/check_floorplan.tcl
+eco-check-final:
+	BUILD_DIR=$(ECO_DIR) CHECK_STAGE=final $(OPENROAD) -no_init -no_splash -exit -threads 2 scripts/check_floorplan.tcl
 
-rev2-clock-report:
-	BUILD_DIR=$(REV2_DIR) CLOCK_STAGE=rev2 $(PNR_SCRIPT) scripts/clock_report.tcl
+eco-clock-report:
+	BUILD_DIR=$(ECO_DIR) CLOCK_STAGE=$(ECO_REV) $(PNR_SCRIPT) scripts/clock_report.tcl
 
-rev2-project-checks:
+eco-project-checks:
 	failed=""; \
-	for check in $(REV2_CHECKS); do \
-	    $(MAKE) --no-print-directory $(REV2_AS_BUILT) $$check > $(REV2_DIR)/$$check.log 2>&1 || failed="$$failed $$check"; \
-	    tail -1 $(REV2_DIR)/$$check.log; \
+	for check in $(ECO_CHECKS); do \
+	    $(MAKE) --no-print-directory $(addprefix -o ,$(ECO_AS_BUILT)) $$check ECO_REV=$(ECO_REV) \
+	        > $(ECO_DIR)/$$check.log 2>&1 || failed="$$failed $$check"; \
+	    tail -1 $(ECO_DIR)/$$check.log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "project checks failed:$$failed"; exit 1; fi
 
-rev2-signoff: rev2-finish rev2-views
-	signoff run signoff/$(DESIGN)_rev2.toml $(SIGNOFF_FLAGS) > $(REV2_SIGNOFF_LOG) 2>&1 & signoff_pid=$$!; \
-	$(MAKE) --no-print-directory rev2-project-checks; checks_status=$$?; \
+# The whole run of one revision: its sign-off configuration in the
+# background and the project's checks beside it
+.PHONY: eco-signoff-run
+eco-signoff-run:
+	signoff run signoff/$(DESIGN)_$(ECO_REV).toml $(SIGNOFF_FLAGS) > $(ECO_SIGNOFF_LOG) 2>&1 & signoff_pid=$$!; \
+	$(MAKE) --no-print-directory eco-project-checks ECO_REV=$(ECO_REV) ECO_AS_BUILT="$(ECO_AS_BUILT)"; checks_status=$$?; \
 	wait $$signoff_pid; signoff_status=$$?; \
-	tail -3 $(REV2_SIGNOFF_LOG); \
+	tail -3 $(ECO_SIGNOFF_LOG); \
 	test $$signoff_status -eq 0 -a $$checks_status -eq 0
+
+# Release 1.1 as it was signed off: the ECO of revision 2 alone
+.PHONY: rev2-signoff
+rev2-signoff: rev2-finish rev2-views
+	$(MAKE) --no-print-directory eco-signoff-run ECO_REV=rev2 ECO_AS_BUILT="$(REV2_AS_BUILT)"
+
+# The delivered design: release 1.0's build, the ECO of revision 2 and the
+# repair of revision 3 on it, from a clean checkout to GDS and views
+.PHONY: signoff
+signoff: rev3-finish rev3-views
+	$(MAKE) --no-print-directory eco-signoff-run ECO_REV=rev3 ECO_AS_BUILT="$(REV3_AS_BUILT)"
 
 # Picture of the ECO for the README: the patch red, the spare cells blue
 .PHONY: rev2-picture

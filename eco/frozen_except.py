@@ -1,17 +1,17 @@
 #!/usr/bin/env python3
 # ============================================================================
 # frozen_except.py
-# Writes the [frozen] except list of the revision 2 sign-off configuration
+# Writes the [frozen] except list of an ECO's sign-off configuration
 # ============================================================================
 """Rewrites the generated part of [frozen] except in a sign-off
 configuration from the ECO's patch report.
 
-The cells that the ECO removes (the sweep of the old read mux, lines
+The cells that the ECO removes (the sweep of the old logic, lines
 'removed NAME MASTER' of patch.rpt) are listed by name, one a line,
 between the configuration's 'begin removed cells' and 'end removed cells'
 comments; the lines around them are left as they are.
 
-    python3 eco/frozen_except.py build/rev2/rev2/patch.rpt signoff/xdp_encoder_rev2.toml
+    python3 eco/frozen_except.py build/rev3/rev3/patch.rpt signoff/xdp_encoder_rev3.toml
 """
 
 import argparse

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # ci.sh
-# Landing checks: function, cell list, layout through placement, revision 2
+# Landing checks: function, cell list, layout through placement, revision 3
 # ============================================================================
 set -u
 cd "$(dirname "$0")/.."
@@ -34,14 +34,15 @@ signoff run signoff/xdp_encoder.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci_function -j 4 > "$log_dir/function.log" 2>&1 &
 function_job=$!
 
-# Revision 2: the patched RTL and bench in their own copy, against the ECO
-# configuration's lock, design and bench checks
-if make rev2-sources > "$log_dir/rev2_sources.log" 2>&1; then
-  signoff run signoff/xdp_encoder_rev2.toml --only lock,design,bench \
-    --out build/signoff/ci_rev2 -j 4 > "$log_dir/rev2_function.log" 2>&1 &
-  rev2_job=$!
+# Revision 3, the delivered design: the RTL and bench with the patches of
+# both ECOs in their own copy, against the ECO configuration's lock, design
+# and bench checks
+if make rev3-sources > "$log_dir/rev3_sources.log" 2>&1; then
+  signoff run signoff/xdp_encoder_rev3.toml --only lock,design,bench \
+    --out build/signoff/ci_rev3 -j 4 > "$log_dir/rev3_function.log" 2>&1 &
+  rev3_job=$!
 else
-  rev2_job=""
+  rev3_job=""
 fi
 
 # ---------------------------------------------------------------- cell list
@@ -72,14 +73,14 @@ else
   tail -40 "$log_dir/function.log" | sed 's/^/      /'
 fi
 
-if [ -n "$rev2_job" ] && wait "$rev2_job"; then
+if [ -n "$rev3_job" ] && wait "$rev3_job"; then
   passed=$((passed + 1))
-  echo "PASS  rev2_function  (revision 2: lock, design, bench)"
+  echo "PASS  rev3_function  (revision 3: lock, design, bench)"
 else
   failed=$((failed + 1))
-  failures+=(rev2_function)
-  echo "FAIL  rev2_function, last lines of $log_dir/rev2_sources.log and rev2_function.log:"
-  tail -40 "$log_dir/rev2_sources.log" "$log_dir/rev2_function.log" 2>/dev/null | sed 's/^/      /'
+  failures+=(rev3_function)
+  echo "FAIL  rev3_function, last lines of $log_dir/rev3_sources.log and rev3_function.log:"
+  tail -40 "$log_dir/rev3_sources.log" "$log_dir/rev3_function.log" 2>/dev/null | sed 's/^/      /'
 fi
 
 echo

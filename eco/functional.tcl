@@ -1,14 +1,21 @@
 # ============================================================================
-# rev2.tcl
-# Functional ECO of revision 2 on the released routed database
+# functional.tcl
+# Functional ECO round on a routed database
 # ============================================================================
 
 source flow/setup.tcl
 source $flow_dir/scan.tcl
-source [file join [file dirname [file normalize [info script]]] spare_cells.tcl]
+
+# The round's name prefixes its stage, cells and nets. Spare cells are
+# added by the first round only.
+set eco        $::env(ECO_NAME)
+set eco_spares $::env(ECO_SPARES)
+if {$eco_spares} {
+  source [file join [file dirname [file normalize [info script]]] spare_cells.tcl]
+}
 
 read_libraries {slow fast}
-read_db $::env(RELEASE_DB)
+read_db $::env(START_DB)
 read_constraints 1
 dont_use_cells
 run_hook repair
@@ -17,13 +24,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set dir   [stage_dir rev2]
+set dir   [stage_dir $eco]
 set block [ord::get_db_block]
 set db    [ord::get_db]
 source $::env(PATCH_TCL)
 
 # ---------------------------------------------------------------- start cells
-# Every cell of the release keeps its place. They stay locked until the
+# Every cell of the start database keeps its place. They stay locked until the
 # database is written, since repair legalizes its new buffers by moving
 # unlocked neighbours (537 start cells moved in a trial), and their places
 # are compared at the end.
@@ -66,7 +73,7 @@ proc layout_net {reference} {
     net {
       set name [lindex $reference 1]
       if {![dict exists $::patch_nets $name]} {
-        dict set ::patch_nets $name [odb::dbNet_create $block "rev2_net[string trim $name _]"]
+        dict set ::patch_nets $name [odb::dbNet_create $block "$::eco\_net[string trim $name _]"]
       }
       return [dict get $::patch_nets $name]
     }
@@ -80,15 +87,15 @@ proc layout_net {reference} {
       return [[$block findBTerm [lindex $reference 1]] getNet]
     }
     default {
-      error "rev2: boundary $reference is not in the layout"
+      error "$::eco: boundary $reference is not in the layout"
     }
   }
 }
 
 # A start register that the patch reads is tapped by a buffer of its own
 # beside it, so that the patch's wires load the buffer and not the start
-# net, which also carries the release's paths. Without taps the new read
-# mux slowed a release path into a code table from +38 to +2 ps.
+# net, which also carries the start database's paths. Without taps the
+# read mux of revision 2 slowed a path into a code table from +38 to +2 ps.
 set tap_nets   {}
 set eco_tap_master BUFx2_ASAP7_75t_R
 
@@ -97,13 +104,19 @@ proc tap_pin {reference} {
   lassign $reference kind inst_name pin
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} {
-    error "rev2: no cell $inst_name in the release database"
+    error "$::eco: no cell $inst_name in the start database"
   }
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "rev2_[$inst getId]_$pin"]
+    set net [odb::dbNet_create $block "$::eco\_[$inst getId]_$pin"]
     $iterm connect $net
+  }
+  # A cut net gives all its other loads to the patch, so the patch reads it
+  # without a tap
+  if {[lsearch -exact $::cut_roots [$net getName]] >= 0} {
+    touch $net
+    return $net
   }
   # A new register of the patch is read on its own net: it is not placed
   # yet, and a tap beside it stood at the die's corner and drew
@@ -113,8 +126,8 @@ proc tap_pin {reference} {
     return $net
   }
   set index [dict size $::tap_nets]
-  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $::eco_tap_master] "rev2_tap_$index"]
-  set tapped [odb::dbNet_create $block "rev2_tap_net_$index"]
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $::eco_tap_master] "$::eco\_tap_$index"]
+  set tapped [odb::dbNet_create $block "$::eco\_tap_net_$index"]
   [$tap findITerm A] connect $net
   [$tap findITerm Y] connect $tapped
   lassign [center $inst] x y
@@ -131,15 +144,25 @@ proc connect_patch_pin {inst pin reference} {
   touch $net
 }
 
+# The nets that the patch cuts, found before any patch cell reads them
+if {![info exists patch_cuts]} {
+  set patch_cuts {}
+}
+set cut_roots {}
+foreach entry $patch_cuts {
+  lassign [lindex $entry 0] kind inst_name pin
+  lappend cut_roots [[[[$block findInst $inst_name] findITerm $pin] getNet] getName]
+}
+
 # ---------------------------------------------------------------- new registers
 # Flops are created as their scan twins, so that they join a chain. Each
-# takes the clock net of a release register on the same clock.
+# takes the clock net of a start register on the same clock.
 set new_flops {}
 foreach entry $patch_registers {
   lassign $entry name master pins
   regexp {^([A-Za-z0-9]+)(_ASAP7_75t_[A-Z]+)$} $master -> base suffix
   set twin [$db findMaster [dict get $scan_twins $base]$suffix]
-  # named as the release's registers are, with the brackets escaped, so
+  # named as the start database's registers are, with the brackets escaped, so
   # that the DEF and the parasitics name it as the netlist does
   set inst [odb::dbInst_create $block $twin [string map {[ \\[ ] \\]} $name]]
   foreach pin_entry $pins {
@@ -159,7 +182,7 @@ foreach entry $patch_registers {
 # ---------------------------------------------------------------- new gates
 foreach entry $patch_gates {
   lassign $entry name master pins
-  set inst [odb::dbInst_create $block [$db findMaster $master] "rev2_[string trim $name _]"]
+  set inst [odb::dbInst_create $block [$db findMaster $master] "$eco\_[string trim $name _]"]
   foreach pin_entry $pins {
     lassign $pin_entry pin reference
     connect_patch_pin $inst $pin $reference
@@ -167,10 +190,36 @@ foreach entry $patch_gates {
   lappend new_insts $inst
 }
 
+# ---------------------------------------------------------------- cut nets
+# A cut net of the start database gives its loads to the patch's net that
+# replaces it. Its driver stays for the patch's tap, or else is swept.
+set left_nets {}
+foreach entry $patch_cuts {
+  lassign $entry root_reference new_reference
+  lassign $root_reference kind inst_name pin
+  set net [[[$block findInst $inst_name] findITerm $pin] getNet]
+  if {[llength [$net getBTerms]] > 0} {
+    error "$eco: cut net [$net getName] drives a port"
+  }
+  set new_net [layout_net $new_reference]
+  set moved_loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [lsearch -exact $new_insts [$iterm getInst]] >= 0} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $new_net
+    incr moved_loads
+  }
+  touch $net
+  touch $new_net
+  lappend left_nets $net
+  puts "$eco: cut [$net getName] at $inst_name $pin, $moved_loads loads to [$new_net getName]"
+}
+
 # ---------------------------------------------------------------- changed registers
 # The D pin of each changed register moves to the patch. Its old cone is
 # swept back from the net that it leaves, as far as gates drive nothing.
-set left_nets {}
 foreach entry $patch_endpoints {
   lassign $entry name pin reference
   set iterm [[$block findInst $name] findITerm $pin]
@@ -229,7 +278,7 @@ while {[llength $nets] > 0} {
     lappend nets [$input getName]
   }
 }
-puts "rev2: [llength $new_insts] cells added by the patch, [llength $removed] removed"
+puts "$eco: [llength $new_insts] cells added by the patch, [llength $removed] removed"
 
 # ---------------------------------------------------------------- placement of the patch
 # A gate starts at the mean of the placed cells that it drives, so that the
@@ -307,7 +356,7 @@ proc place_near_pins {insts} {
         incr index
       }
       if {$index == [llength $still]} {
-        error "rev2: [llength $still] new cells meet no placed cell"
+        error "$::eco: [llength $still] new cells meet no placed cell"
       }
       place_at_mean $inst $points
       set still [lreplace $still $index $index]
@@ -318,7 +367,7 @@ proc place_near_pins {insts} {
 
 set patch_cells {}
 foreach inst $new_insts {
-  if {![string match rev2_tap_* [$inst getName]]} {
+  if {![string match $eco\_tap_* [$inst getName]]} {
     lappend patch_cells $inst
   }
 }
@@ -326,11 +375,11 @@ place_near_pins $patch_cells
 detailed_placement
 
 # ---------------------------------------------------------------- clock leaves
-# A new flop takes the clock leaf of the nearest release flop behind the
+# A new flop takes the clock leaf of the nearest start flop behind the
 # same clock gate (or the same clock port), so that it adds a short wire to
 # a leaf beside it. On its synthesis peer's leaf, level[2:0] added 42 fF of
 # wire to a leaf of the pending buffer, whose slew rose from 31 to 168 ps
-# and took a release path from +47.4 to +13.0 ps.
+# and took a path from +47.4 to +13.0 ps.
 proc clock_gate_of {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -349,7 +398,7 @@ proc clock_gate_of {net} {
   return ""
 }
 
-# release flops by the gate behind their leaf, each leaf traced once
+# start flops by the gate behind their leaf, each leaf traced once
 set leaf_gates {}
 set gate_flops {}
 foreach inst [$block getInsts] {
@@ -371,13 +420,13 @@ foreach flop $new_flops {
   set clock_iterm [$flop findITerm CLK]
   set gate [clock_gate_of [$clock_iterm getNet]]
   if {$gate eq ""} {
-    error "rev2: no clock gate or port found behind [$flop getName]"
+    error "$eco: no clock gate or port found behind [$flop getName]"
   }
   lassign [center $flop] x y
   set nearest ""
   set best 0
   if {![dict exists $gate_flops $gate]} {
-    error "rev2: no release flop behind $gate for [$flop getName]"
+    error "$eco: no start flop behind $gate for [$flop getName]"
   }
   foreach inst [dict get $gate_flops $gate] {
     lassign [center $inst] cx cy
@@ -431,8 +480,8 @@ foreach flop $new_flops {
   # corner timed level[2] (resized to SLVT by setup repair) into the flop
   # after it 9 ps short of hold where the flow's own timing read +30.9 ps
   set delay [odb::dbInst_create $block [$db findMaster $scan_hold_master] \
-    "rev2_scan_hold_[llength $scan_hold_cells]"]
-  set delayed [odb::dbNet_create $block "rev2_scan_hold_net_[llength $scan_hold_cells]"]
+    "$eco\_scan_hold_[llength $scan_hold_cells]"]
+  set delayed [odb::dbNet_create $block "$eco\_scan_hold_net_[llength $scan_hold_cells]"]
   [$delay findITerm A] connect $out
   [$delay findITerm Y] connect $delayed
   lassign [center $nearest] nx ny
@@ -451,11 +500,13 @@ close $stitch_report
 detailed_placement
 
 # ---------------------------------------------------------------- spare cells
-place_spare_cells $dir/spare_cells.rpt
+if {$eco_spares} {
+  place_spare_cells $dir/spare_cells.rpt
+}
 
 # ---------------------------------------------------------------- route the touched nets
 # The nets whose pins changed lose their wires and are routed again from
-# the incremental global route. Every other wire stays as released.
+# the incremental global route. Every other wire stays as it was.
 global_route -end_incremental
 set rerouted 0
 foreach net $touched_nets {
@@ -464,7 +515,7 @@ foreach net $touched_nets {
   }
   incr rerouted
 }
-puts "rev2: [llength $touched_nets] nets touched"
+puts "$eco: [llength $touched_nets] nets touched"
 set report [open $dir/patch.rpt w]
 foreach inst $new_insts {
   puts $report "added [$inst getName] [[$inst getMaster] getName]"
@@ -545,12 +596,12 @@ foreach inst [$block getInsts] {
   }
 }
 close $report
-puts "rev2: $moved start cells moved, $resized resized"
+puts "$eco: $moved start cells moved, $resized resized"
 if {$moved > 0} {
-  error "rev2: $moved start cells moved"
+  error "$eco: $moved start cells moved"
 }
 
-save_stage rev2
+save_stage $eco
 write_verilog -remove_cells [concat $fill_masters $tap_master] $dir/$design_name.v
 
 # ---------------------------------------------------------------- routed timing
