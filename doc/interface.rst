@@ -62,6 +62,7 @@ wr_column     in   5      Data column of the unit in its stripe (0 to 27)
 
 Every accepted beat leaves on the pass-through port unchanged, with its own
 ``last``, ``slot`` and ``column``, whatever happens to its parity updates.
+Only a core reset loses beats (section 6).
 
 ============  ===  =====  ==========================================================
 Port          Dir  Width  Description
@@ -77,10 +78,11 @@ pt_column     out  5      ``wr_column`` of the beat
 A beat accepted at clock edge t is driven on ``pt_*`` from edge t + 3
 (L = 3) whenever the pass-through buffer is empty, which it is while
 ``pt_ready`` stays high. When ``pt_ready`` is low with ``pt_valid`` high, the
-presented beat holds, ``wr_ready`` falls, the beats in flight collect in the
-pass-through buffer, and ``wr_ready`` rises again only once that buffer has
-drained. No beat is dropped, duplicated or reordered. Update-path stalls,
-bank conflicts and spills never change L.
+presented beat holds, ``wr_ready`` falls and the beats in flight collect in
+the pass-through buffer. The buffer holds six beats. ``wr_ready`` rises again
+once it has drained, while beats of the three pipeline stages may still be
+on their way into it. No beat is dropped, duplicated or reordered.
+Update-path stalls, bank conflicts and spills never change L.
 
 2.4 Parity out
 --------------
@@ -165,6 +167,13 @@ reg_rdata     out  32     Read data, valid while ``reg_ack`` is high after a rea
 reg_irq       out  1      Interrupt, high while any enabled event bit is set
 ============  ===  =====  ==========================================================
 
+``reg_ack`` rises at most 7 ``fw_clk`` cycles and 12 ``clk`` cycles (28.75 ns)
+after ``reg_req``. The bound includes the wait for the crossing to finish the
+access before, when ``reg_req`` rises as soon as ``reg_ack`` has fallen. A
+write to TABLE_CTRL takes 3 ``clk`` cycles more, and longer when it has to
+wait for a table cycle in which no unit's table word is read. The bound
+does not cover an access during which the core domain is reset (section 8).
+
 3 Registers
 ===========
 
@@ -222,7 +231,8 @@ Bits   Field          Description
 An event bit is set by the hardware and cleared by writing 1 to it. When the
 hardware sets a bit in the same cycle as firmware clears it, the bit stays
 set. ``reg_irq`` is high while ``EVENT & IRQ_ENABLE`` is not zero, and is low
-while the core domain is in reset.
+while the core domain is in reset. It follows a change of
+``EVENT & IRQ_ENABLE`` within two ``clk`` cycles and four ``fw_clk`` cycles.
 
 =====  ==============  ======================================================
 Bits   Field           Set when
@@ -230,7 +240,8 @@ Bits   Field           Set when
 3:0    close_done      Bit s: slot s has been closed and read out
 7:4    evict_done      Bit 4 + s: eviction of slot s has ended, good or not
 11:8   refill_done     Bit 8 + s: refill of slot s has ended, good or not
-15:12  slot_error      Bit 12 + s: the hardware set a bit of SLOTs_ERROR
+15:12  slot_error      Bit 12 + s: the hardware set a bit of SLOTs_ERROR,
+                       also one that was already set
 16     cmd_refused     A command or SLOTs_MASK write was refused
 17     table_refused   A table write or PROFILE write was refused
 31:18  reserved
@@ -322,6 +333,9 @@ otherwise it is refused and sets ``cmd_refused``. A refill keeps the mask
 that stands in the slot, so firmware writes the mask it read at eviction
 before it issues REFILL.
 
+A slot that goes to IDLE by a close, an eviction or RELEASE keeps its mask
+and written bits until the next OPEN, REFILL or mask write.
+
 SLOTs_STATUS:
 
 =====  ============  =========================================================
@@ -329,7 +343,8 @@ Bits   Field         Description
 =====  ============  =========================================================
 2:0    state         0 IDLE, 1 OPEN, 2 CLOSING, 3 EVICTING, 4 REFILLING, 5 FAILED
 7:4    written       Written bit of each parity unit
-8      stopping      CLOSE or EVICT accepted, new units are refused
+8      stopping      1 while the slot is CLOSING or EVICTING, new units are
+                     refused
 9      damaged       A malformed unit was received since OPEN
 31:10  reserved
 =====  ============  =========================================================
@@ -427,32 +442,44 @@ Command  Accepted in      Effect
 =======  ===============  ===================================================
 OPEN     IDLE, FAILED     Takes profile, n and m from SLOTs_CFG, clears the
                           mask, written bits and damaged flag, goes to OPEN.
-                          Refused if n is not 1 to 28 or m not 1 to 4.
+                          Refused if n is not 1 to 28, if m is not 1 to 4
+                          or if the slot is not quiet.
 CLOSE    OPEN             Refused, with ``close_refused``, unless all n
                           columns are in the mask and the slot is not
-                          damaged. Sets stopping, waits until the slot is
-                          quiet, solves the parity part, sends units 0 to
-                          m - 1 on the parity port and goes to IDLE with
-                          ``close_done``.
-EVICT    OPEN             Sets stopping, waits until the slot is quiet,
-                          writes units 0 to m - 1 to DRAM and goes to IDLE
-                          with ``evict_done``. On an error response it goes
-                          back to OPEN with its parity, sets ``spill`` and
-                          ``evict_done``.
+                          damaged. Goes to CLOSING and sets stopping at
+                          once, waits until the slot is quiet, solves the
+                          parity part, sends units 0 to m - 1 on the parity
+                          port and goes to IDLE with ``close_done``.
+EVICT    OPEN             Goes to EVICTING and sets stopping at once, waits
+                          until the slot is quiet, writes units 0 to m - 1
+                          to DRAM and goes to IDLE with ``evict_done``. On
+                          an error response it still issues every burst of
+                          the job, then goes back to OPEN with its parity,
+                          sets ``spill`` and ``evict_done``.
 REFILL   IDLE, FAILED     Takes profile, n and m from SLOTs_CFG, keeps the
-                          mask, goes to REFILLING, reads units 0 to m - 1
-                          from DRAM into the banks, sets all written bits and
-                          goes to OPEN with ``refill_done``. On an error
-                          response it goes to FAILED, sets ``spill`` and
-                          ``refill_done``.
+                          mask, goes to REFILLING and reads units 0 to m - 1
+                          from DRAM into the banks. It ends once the last
+                          block read is in the banks, at most 264 cycles
+                          after the last read beat while no close, readout
+                          or pending update competes for its banks
+                          (specification, section 3.6). It then sets all
+                          written bits and goes to OPEN with
+                          ``refill_done``. On an error response it goes to
+                          FAILED, sets ``spill`` and ``refill_done``
+                          (section 8). Refused as OPEN is.
 RELEASE  OPEN, FAILED     Goes to IDLE. Refused unless the slot is quiet.
 =======  ===============  ===================================================
 
-A slot is quiet when it has no unit in progress and no update that has been
-dispatched but not written back. CLOSE and EVICT are accepted while a unit of
-the slot is still arriving. The unit finishes, its updates are written back,
-and only then does the pass start. A unit whose first beat is accepted after
-the cycle in which CLOSE or EVICT is executed is refused (``not_open``).
+A slot is quiet when no accepted unit of it is in progress and no update of
+it has been dispatched but not written back. A unit is in progress from the
+cycle in which its first beat is checked until its last entry has left the
+update FIFO, issued or dropped. A refused unit never counts. OPEN, REFILL and
+RELEASE test the slot in the cycle in which the command is executed.
+
+CLOSE and EVICT are accepted while a unit of the slot is still arriving. The
+unit finishes, its updates are written back, and only then does the pass
+start. A unit whose first beat is accepted after the cycle in which CLOSE or
+EVICT is executed is refused (``not_open``).
 
 EVICT and REFILL take the spill address from SPILL_ADDR_LO and SPILL_ADDR_HI
 in the cycle in which the command is executed. Parity unit u, block k lies at
@@ -468,11 +495,19 @@ served in order of their slot number, lowest first.
 
 A unit is accepted for parity when, at its first beat, its slot is OPEN or
 REFILLING and not stopping, its column is below n, and its column is not in
-the mask. Its column's bit is then set in the mask in the cycle after that
-beat. Otherwise the unit passes through, its updates are dropped and one of
+the mask. The column check sees the column of every unit accepted before,
+also that of a unit whose first beat was accepted at the edge right before
+(a one-beat unit followed at once by another unit of the same column).
+Otherwise the unit passes through, its updates are dropped and one of
 ``not_open``, ``column_range`` or ``column_repeat`` is set, in that order of
-precedence. A unit for a REFILLING slot waits in the update FIFO until the
-refill ends, so ``wr_ready`` may stay low for the whole refill.
+precedence.
+
+The column of a unit whose first beat is accepted at edge t is in the mask
+that SLOTs_MASK reads and CLOSE checks from edge t + 2.
+
+A unit for a REFILLING slot waits in the update FIFO until the refill ends,
+so ``wr_ready`` may stay low for the whole refill. If the refill fails, the
+units accepted for the slot since REFILL are dropped (section 8).
 
 A unit ends at the beat with ``wr_last`` high. If that beat is not beat 255
 of the unit, or beat 255 is not marked last, the unit is malformed:
@@ -497,8 +532,9 @@ Case                               Outcome
 =================================  ==========================================
 Table write and a unit's table     The write is refused if any slot not IDLE
 read of the same profile           uses the profile, so the two never meet.
-                                   A table read by firmware of a profile in
-                                   use waits for a free table cycle.
+                                   Every TABLE_CTRL access by firmware
+                                   waits for a cycle in which no unit's
+                                   table word is read.
 Background access and lane         Lane reads and write-backs own their
 access to one bank                 cycles. A background request that has
                                    waited WAIT_LIMIT cycles takes a lane
@@ -512,8 +548,21 @@ Pending update and a new update    The new update waits at dispatch until
 of the same bank row               the pending one is written back.
 CLOSE or EVICT and updates in      The pass starts only when the slot is
 flight                             quiet.
+CLOSE and the first beat of a      The unit is received. CLOSE does not see
+unit of the slot accepted at one   its column in the mask and is refused with
+of the two edges before CLOSE      ``close_refused``.
+takes effect
+RELEASE and the first beat of a    RELEASE is refused with ``cmd_refused``.
+unit of the slot, checked in the   The unit is accepted, its column enters
+cycle in which RELEASE is          the mask and its updates go into the
+executed                           banks.
+OPEN or REFILL and units of the    Refused with ``cmd_refused`` until the
+slot still draining                slot is quiet. After a failed refill this
+                                   lasts until the entries of the dropped
+                                   units have left the update FIFO.
 Column already received            Dropped, ``column_repeat``.
-Unit for a REFILLING slot          Waits until the refill ends.
+Unit for a REFILLING slot          Waits until the refill ends, and is
+                                   dropped if the refill fails.
 EVENT bit set and cleared in one   Stays set.
 cycle
 Firmware and hardware write of     A SLOTs_MASK write is refused unless the
@@ -521,10 +570,12 @@ SLOTs_MASK                         slot is IDLE or FAILED, so none meet.
 AXI4 error response                See EVICT and REFILL in section 4.
 Core reset alone (``rst_n``)       Handshake outputs fall one cycle before
                                    the core logic is reset, so no transfer
-                                   completes into logic in reset. Every slot
-                                   goes to IDLE, written bits and masks clear,
-                                   AXI4 bursts end at both ends. Table and
-                                   bank contents stay but are not trusted.
+                                   completes into logic in reset. Beats
+                                   accepted on ``wr_*`` and not yet taken on
+                                   ``pt_*`` are lost. Every slot goes to
+                                   IDLE, written bits and masks clear, AXI4
+                                   bursts end at both ends. Table and bank
+                                   contents stay but are not trusted.
                                    A register request in progress completes
                                    after the reset ends. The first read of
                                    PENDING_LEVEL after the reset shows the
@@ -553,8 +604,9 @@ Firmware reset alone               The register port returns to idle,
 Both resets are synchronized to their clock for assertion and release. The
 ports of a domain see its reset two edges after the reset input is sampled
 low, and the logic behind them one edge later. Release is in the same order.
-A reset pulse must be at least four cycles of its clock. In scan mode the
-synchronizers are bypassed.
+A reset pulse must be at least four cycles of its clock. After the release,
+``wr_ready`` rises at the third edge after ``rst_n`` is sampled high. In scan
+mode the synchronizers are bypassed.
 
 8 Further rules
 ===============
@@ -563,7 +615,9 @@ The rules below complete sections 4 to 7 where two readings were possible.
 
 * CLOSE and EVICT take effect at the edge that ends the cycle in which the
   register write is executed. A unit whose first beat is accepted at that
-  edge or later is refused.
+  edge or later is refused. A unit whose first beat is accepted at either of
+  the two edges before it is received, and its column is not yet in the mask
+  that CLOSE checks (sections 5 and 6).
 * A unit for a REFILLING slot holds the update FIFO, so the units of every
   slot behind it wait as well.
 * A refused unit sets only its refusal bit. ``unit_length`` and the damaged
@@ -572,15 +626,24 @@ The rules below complete sections 4 to 7 where two readings were possible.
   CLOSE is accepted, and the parity leaves that column out.
 * A refused CLOSE sets ``close_refused``, the slot's ``slot_error`` event and
   ``cmd_refused``.
-* REFILL is refused for an n or m out of range, as OPEN is. It clears the
-  written bits when it is accepted, keeps the mask and the damaged flag, and
-  sets all four written bits when it ends. A second REFILL from FAILED keeps
-  the mask that stands in the slot.
+* REFILL clears the written bits when it is accepted and keeps the mask and
+  the damaged flag. A refill that ends good sets all four written bits.
+* A refill that fails leaves the written bits clear and the damaged flag as
+  it stands. Every unit accepted for the slot since REFILL was accepted is
+  dropped. Its entries in the update FIFO, and those of its beats that
+  arrive after the failure, leave the FIFO without updating the banks. The
+  mask returns to its value when REFILL was accepted, so the columns of
+  those units are no longer in it and firmware sends them again.
+* A second REFILL from FAILED keeps the mask that stands in the slot, which
+  after a failed refill is the restored one. Once it ends, the parity covers
+  exactly the columns in that mask.
 * A FAILED slot counts as using its profile for the refusal of table and
   PROFILE writes. A failed EVICT leaves the written bits as they were.
 * Among slots whose command waits for an engine, the lowest slot that is
-  quiet is served first, so a slot that is still waiting for its updates
-  does not hold back a higher one.
+  ready is served first, a CLOSE or EVICT once its slot is quiet and a
+  REFILL at once. A slot that is still waiting for its updates therefore
+  does not hold back a higher one, and a unit held in the update FIFO for a
+  REFILLING slot can't stop its refill.
 * The engines take profile, n, m and the spill address when the command is
   executed.
 * For m of 3 or 4, an x outside 1 to m - 2 follows the solve of the
@@ -588,9 +651,10 @@ The rules below complete sections 4 to 7 where two readings were possible.
 * On AXI4, the write data of a burst follows its address handshake.
   ``axi_awvalid`` and ``axi_arvalid`` are low for at least one cycle after
   each handshake. ``axi_bready`` and ``axi_rready`` stay high for the whole
-  job. After a read response other than OKAY no new burst is issued, the
-  bursts already issued are completed, their data is still written to the
-  banks, and the slot goes to FAILED.
+  job. After a read response other than OKAY a burst may still start at the
+  next clock edge, and none is issued later. The bursts already issued are
+  completed, their data is still written to the banks, and the slot goes to
+  FAILED.
 * ``reg_rdata`` holds the data of the last read until the next access.
 * A request that is up when the core domain is reset is executed once after
   the reset ends. A request acknowledged just before a core reset is not

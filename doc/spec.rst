@@ -163,9 +163,16 @@ banks of its own units (bank 2u + k[0] with u mod 2 fixed), so its read
 select is 4-to-1; the pending buffer and the background ports use the full
 8-to-1 select. Lane cycles are reserved for all four units of every block,
 because the table word of a unit's first block is registered only at the end
-of C1; the bank enable is dropped for entries that give no update. Two blocks
-that use the same bank are at least four cycles apart, so lane accesses never
-collide with each other or with their own write-backs.
+of C1; the bank enable is dropped for entries that give no update.
+
+Every block uses the four banks whose index bit 0 equals its block index bit
+0, k[0]. Dispatch issues a block at least four cycles after the block issued
+before it when both have the same k[0], whatever their slots, units and
+lengths, so lane accesses never collide with each other or with their own
+write-backs. Consecutive blocks of a unit alternate k[0], so a full-rate
+stream keeps one block every two cycles. Only a malformed unit that issued an
+odd number of blocks, followed by block 0 of the next unit, costs up to two
+cycles, and such a unit damages only its own slot.
 
 While a unit's written bit is clear, the update XORs the rotated data with
 zero in place of the bank data. The bit is sampled when the update is
@@ -206,8 +213,15 @@ updates, for example to drain open stripes quickly. The write stream keeps
 its rate of one block every two cycles at every limit.
 
 Dispatch compares every new update with the pending entries and holds the
-FIFO on a match of bank and row. Each slot counts its updates that are
-dispatched and not yet written back.
+FIFO on a match of bank and row. Each slot counts its units in progress and
+its updates that are dispatched and not yet written back, and it is quiet
+when both counts are zero (interface section 4). A unit counts from the cycle
+in which its first beat is checked, so a command executed in that cycle
+already sees it, until its last entry has left the update FIFO, issued or
+dropped. A refused unit is never counted. The blocks of a REFILLING slot wait
+at the head of the FIFO. When the refill fails, the entries of the units
+accepted since REFILL leave the FIFO without an update, and the slot becomes
+quiet only once the last of them has gone.
 
 From revision 2 the register block shows the buffer's level, the number of
 entries that are reserved or in use (4 less the unreserved count), and the
@@ -220,6 +234,152 @@ grant, and an entry counts up to and including the cycle in which its
 write-back is granted. The peak register loads the larger of itself and
 the level in every cycle, and a clear loads the level that the clear's
 access sees, so every level from then on reaches the peak.
+
+3.5 Queues
+----------
+
+The queues of the update path are sized as follows.
+
+==========================  =======  =========================================
+Queue                       Entries  Sizing
+==========================  =======  =========================================
+Update FIFO                 4        ``wr_ready`` falls at two entries in use,
+                                     since a registered ready admits two more
+Pass-through buffer         6        beats in flight when ``pt_ready`` falls,
+                                     with the busy flag registered at both
+                                     ends of the die
+Pending buffer              4        displacements, reserved at grant
+==========================  =======  =========================================
+
+3.6 Background engines
+----------------------
+
+Each background engine has one port into the parity store. A request (bank,
+row, write, data) is held until the engine sees its grant. The store decides
+the grant at the end of a cycle R and captures the address and write data at
+that edge. The grant output is a register, high in cycle R + 1, in which the
+store ignores the request that the engine still holds. The engine presents
+its next request from cycle R + 2, so one engine is served at most every
+other cycle. Read data returns with a valid strobe in cycle R + 3, two cycles
+after the grant is seen, in request order. A write that is granted is in the
+bank before any access granted after it. No grant reaches an engine
+combinationally from the lane schedule, which keeps the long dispatch and
+arbitration path inside the store.
+
+The close engine reads ``acc[0..m-1][k]`` for k = 0 to 127, computes
+p0 to p(m-1) as in section 2.4 and writes them back in place. A unit whose
+written bit is clear is read as zero. The readout engine then reads unit 0 to
+m - 1 into its two-macro buffer, block k in macro k[0] at row k[6:1], and
+sends each block as two beats on the parity port.
+
+The spill engine evicts by reading units 0 to m - 1 into the evict macros
+and writing them in 16-beat bursts, and refills by reading bursts into the
+refill macros and writing them into the banks. A refill ends once the last
+block that it has read is in its bank. The longest time from the last read
+beat to that point is derived as follows.
+
+- The two refill macros hold 128 blocks. A read burst is issued only while
+  at most 112 blocks of the refill are in the buffer or still to arrive, so
+  at most 128 blocks wait for the banks at the last read beat.
+- The refill port is served at most every other cycle. Under a full-rate
+  write stream it still gets that rate. The lanes hold each bank in every
+  other cycle at most, at fixed offsets from C0 (section 3.3), and the two
+  banks that the blocks of one refilled unit alternate between are free in
+  the same cycles.
+- The last block therefore reaches its bank within 2 x 128 = 256 cycles. The
+  path of one block from the read beat through the buffer and the landing
+  queue to the bank write, and on to the slot's change of state, takes
+  8 cycles.
+
+The refill ends at most 256 + 8 = 264 cycles after its last read beat. A
+close or readout that takes the same bank cycles, and the retries of
+displaced updates, add the cycles that they take.
+
+4 Memories
+==========
+
+All sixteen macros are the kit's fakeram views behind the project's wrappers.
+Their Liberty is typical only, so timing and power that rest on them are
+estimates.
+
+==============  =====  ================  ===============  =========
+Use             Count  Macro             Size (um)        IR power
+==============  =====  ================  ===============  =========
+Parity banks    8      fakeram7_256x256  33.25 x 84.0     6 mW
+Evict buffer    2      fakeram7_64x256   33.25 x 46.8     2 mW
+Refill buffer   2      fakeram7_64x256   33.25 x 46.8     2 mW
+Readout buffer  2      fakeram7_64x256   33.25 x 46.8     2 mW
+Code tables     2      fakeram_32x46     6.08 x 11.2      0.5 mW
+==============  =====  ================  ===============  =========
+
+Every macro is on ``clk``. Its pins are on its left edge on M4. Its inputs
+need 50 ps of hold at every corner, and its read data arrives 218 ps after
+the clock (240 ps with the 10% derate of a typical-only view). The kit ships
+no behavioural model of fakeram7_64x256, so the project supplies one with
+its testbench models. The banks are never cleared. The written bits make a
+new stripe independent of their contents.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+The clocks are listed below.
+
+========  =========  =========  ===========  ======================================
+Clock     Period     Setup      Hold         Drives
+                     margin     margin
+========  =========  =========  ===========  ======================================
+clk       0.9375 ns  30 ps      8 ps         core, AXI4 port, all macros
+fw_clk    2.5 ns     75 ps      8 ps         firmware side of the register port
+========  =========  =========  ===========  ======================================
+
+The macros' clock pins are hung on the register tree after clock tree
+synthesis, within 20 ps of the mean arrival of the registers around them.
+
+5.2 Resets
+----------
+
+``rst_n`` resets the core domain together with the AXI4 interface, whose
+ARESETn it is, so the DRAM controller's port for this master is reset with
+it. ``fw_rst_n`` resets the firmware domain. Both are active low and
+asynchronous to their clocks. Each passes a three-stage synchronizer
+(``xdp_reset_sync``) for both assertion and release, so its clock must run
+while the reset is low. The second stage resets the registers that drive the
+handshake outputs (``wr_ready``, ``pt_valid``, ``pr_valid``, the AXI4 valid
+and ready outputs, ``reg_ack``) and ``reg_irq``, and the third stage resets
+the rest of the domain one cycle later. A domain's ports therefore see its
+reset two edges after the reset input is sampled low, and the logic behind
+them one edge after that. Release follows in the same order. A transfer that
+completes at a port has always been taken by logic that is not yet in reset,
+and the outputs seen by a neighbour change only on clock edges. A reset pulse
+must last at least four cycles of its clock. Each reset pin is timed only
+into the first stage of its synchronizer, within 937.5 ps and without a hold
+check. In scan mode ``scan_mode`` bypasses the synchronizers, and the
+tester's resets reach the registers directly. The effect of each reset alone
+is given in the interface document (section 6).
+
+5.3 Crossings
+-------------
+
+The register request crosses from ``fw_clk`` to ``clk`` and the
+acknowledge back, as a four-phase handshake, each through a two-stage
+``xdp_sync``. The address, write data and write flag are captured in the
+firmware domain when the request is taken and held until the acknowledge has
+been seen low. The read data, PENDING_LEVEL's included, is captured in the
+core domain and held while the acknowledge is high. The interrupt level and
+a core-in-reset flag cross to ``fw_clk`` through ``xdp_sync``.
+
+5.4 Modes
+---------
+
+The modes are ``func`` and ``scan`` (scan shift). In ``scan`` both clock
+ports are driven at 10 ns, ``scan_mode`` is 1 and bypasses the reset
+synchronizers, and ``scan_en`` is 1. Every flip-flop except the reset
+synchronizers is on one of 16 chains, balanced within 10%. Clock gates
+(``xdp_clock_gate``) gate each register group that has an enable, with
+``scan_en`` on their test enable.
 
 6 Revisions
 ===========
