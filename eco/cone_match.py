@@ -25,6 +25,7 @@ import gzip
 import hashlib
 import random
 import re
+import subprocess
 import sys
 from pathlib import Path
 
@@ -165,6 +166,9 @@ class Simulation:
         table = self.directions.get(master)
         if table is None:
             raise SystemExit(f"cone_match: no LEF view of {master}")
+        # a memory's LEF names each bit of a bus pin
+        if pin in table:
+            return table[pin]
         return table.get(base_pin(pin), "INPUT")
 
     def tree(self, master, pin):
@@ -197,8 +201,26 @@ class Simulation:
         return None
 
     def random_word(self, key):
+        """A source's word, in blocks of 4,096 bits. In each block the source
+        is one with its own chance, from 1/32 to 31/32, so that conjunctions
+        of many terms (a command decode, counts at zero) come true in some
+        blocks and rare differences between two nets show."""
         digest = hashlib.sha256(f"{self.seed} {key}".encode()).digest()
-        return random.Random(digest).getrandbits(self.width)
+        generator = random.Random(digest)
+        block = 4096
+        word = 0
+        for start in range(0, self.width, block):
+            size = min(block, self.width - start)
+            bits = generator.getrandbits(size)
+            kind = generator.randrange(6)
+            if kind in (0, 1):
+                for _ in range(2 * kind + 2):
+                    bits &= generator.getrandbits(size)
+            elif kind in (2, 3):
+                for _ in range(2 * kind - 2):
+                    bits |= generator.getrandbits(size)
+            word |= bits << start
+        return word
 
     def word(self, net):
         """Simulated word of a net, evaluating its fan-in in topological order"""
@@ -290,6 +312,97 @@ class Simulation:
         return found
 
 
+# ---------------------------------------------------------------- proof of a match
+class Prover:
+    """Proves two nets equal with an SMT solver, over the sources that both
+    netlists name alike. A net of the routed netlist behind a cut reads the
+    revision's new net in place of the cut net, as it will once the cut is
+    made. A query that the solver does not settle counts as unequal."""
+
+    def __init__(self, routed, revision, solver, seconds):
+        self.sims = {"r": routed, "v": revision}
+        self.solver = solver
+        self.seconds = seconds
+        self.cuts = {}
+        self.cache = {}
+        self.queries = 0
+        self.refused = 0
+
+    def expression(self, side, net, lines, names, sources):
+        sim = self.sims[side]
+        stack = [(net, False)]
+        while stack:
+            current, expanded = stack.pop()
+            key = (side, current)
+            if key in names:
+                continue
+            if side == "r" and current in self.cuts and not expanded and current != net:
+                new, inverted = self.cuts[current]
+                inner = self.expression("v", new, lines, names, sources)
+                names[key] = f"(not {inner})" if inverted else inner
+                continue
+            edge = sim.boundary(current)
+            if edge is not None:
+                if edge not in sources:
+                    sources[edge] = f"s{len(sources)}"
+                    lines.append(f"(declare-const {sources[edge]} Bool)")
+                names[key] = sources[edge]
+                continue
+            name, out_pin = sim.driver[current]
+            master, pins = sim.netlist.instances[name]
+            inputs = {pin: child for pin, child in pins.items()
+                      if child is not None and sim.direction(master, pin) != "OUTPUT"}
+            if not expanded:
+                stack.append((current, True))
+                for child in inputs.values():
+                    if (side, child) not in names:
+                        stack.append((child, False))
+                continue
+            values = {}
+            for pin, child in inputs.items():
+                if side == "r" and child in self.cuts:
+                    new, inverted = self.cuts[child]
+                    inner = self.expression("v", new, lines, names, sources)
+                    values[pin] = f"(not {inner})" if inverted else inner
+                else:
+                    values[pin] = names[(side, child)]
+            label = f"{side}{len(names)}"
+            lines.append(f"(define-fun {label} () Bool {smt(sim.tree(master, out_pin), values)})")
+            names[key] = label
+        return names[(side, net)]
+
+    def equal(self, revision_net, routed_net, inverted):
+        key = (revision_net, routed_net, inverted)
+        if key in self.cache:
+            return self.cache[key]
+        lines, names, sources = [], {}, {}
+        left = self.expression("v", revision_net, lines, names, sources)
+        right = self.expression("r", routed_net, lines, names, sources)
+        if inverted:
+            right = f"(not {right})"
+        lines.append(f"(assert (not (= {left} {right})))")
+        lines.append("(check-sat)")
+        self.queries += 1
+        result = subprocess.run([self.solver, "-in", f"-T:{self.seconds}"], input="\n".join(lines),
+                                capture_output=True, text=True).stdout.strip()
+        proved = result == "unsat"
+        if not proved:
+            self.refused += 1
+        self.cache[key] = proved
+        return proved
+
+
+def smt(tree, values):
+    kind = tree[0]
+    if kind == "pin":
+        return values[tree[1]]
+    if kind == "const":
+        return "true" if tree[1] else "false"
+    if kind == "not":
+        return f"(not {smt(tree[1], values)})"
+    return f"({kind} {smt(tree[1], values)} {smt(tree[2], values)})"
+
+
 # ---------------------------------------------------------------- patch
 def main():
     parser = argparse.ArgumentParser()
@@ -303,6 +416,8 @@ def main():
     parser.add_argument("--width", type=int, default=16384)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--floor", type=int, default=32)
+    parser.add_argument("--solver", default="z3")
+    parser.add_argument("--solver-seconds", type=int, default=60)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -364,6 +479,14 @@ def main():
         for net, (kept, new, inverted) in roots.items():
             routed.forced[net] = revision.word(new) ^ (routed.full if inverted else 0)
     routed.words = {}
+
+    # Every cut and every match is proved before the patch uses it
+    prover = Prover(routed, revision, arguments.solver, arguments.solver_seconds)
+    for net, (kept, new, inverted) in roots.items():
+        prover.cuts[net] = (new, inverted)
+    for net, (kept, new, inverted) in roots.items():
+        if not prover.equal(kept, net, inverted):
+            raise SystemExit(f"cone_match: the cut of {kept} at {net} is not proved")
 
     # Words of the routed netlist's nets, each with the first driver found.
     # A nearly constant word matches too much to be trusted. A net behind a
@@ -438,10 +561,10 @@ def main():
             return edge
         word = revision.word(net)
         source = known.get(word)
-        if source is not None:
+        if source is not None and prover.equal(net, source, False):
             return routed_reference(source)
         source = known.get(routed.full ^ word)
-        if source is not None:
+        if source is not None and prover.equal(net, source, True):
             inverters.append((net, routed_reference(source)))
             return f"net {net}"
         return None
@@ -545,6 +668,7 @@ def main():
         report.write(f"registers removed {len(removed_registers)}\n")
         report.write(f"gates in patch    {len(gates)}\n")
         report.write(f"matched nets      {len(matched)}, {len(inverters)} of them inverted\n")
+        report.write(f"proofs            {prover.queries} queries, {prover.refused} matches refused\n")
         report.write(f"cuts              {len(roots)} routed nets for {len(cuts) - len(missing)} of {len(cuts)} kept nets\n\n")
         for kept, new in missing:
             report.write(f"uncut    {kept}: no routed net has its word, so the cones behind it are copied\n")
