@@ -502,8 +502,13 @@ rev2-signoff: rev2-finish rev2-views
 signoff: rev3-finish rev3-views
 	$(MAKE) --no-print-directory eco-signoff-run ECO_REV=rev3 ECO_AS_BUILT="$(REV3_AS_BUILT)"
 
-# Picture of the ECO for the README: the patch red, the spare cells blue
-.PHONY: rev2-picture
+# Pictures of the ECOs for the README: the patch red, the spare cells blue
+.PHONY: rev2-picture rev3-picture
 rev2-picture: $(REV2_GDS)
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd def_path=$(REV2_DIR)/final/$(DESIGN).def \
 	    -rd png_path=doc/rev2_layout.png -r eco/picture.py
+
+rev3-picture: $(REV3_GDS)
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd def_path=$(REV3_DIR)/final/$(DESIGN).def \
+	    -rd png_path=doc/rev3_layout.png -rd patch_prefix=rev3_ -rd patch_registers=refill_mask_q \
+	    -r eco/picture.py

@@ -1,11 +1,13 @@
 # ============================================================================
 # picture.py
-# Picture of the revision 2 ECO: the patch and the spare cells on the block
+# Picture of a functional ECO: the patch and the spare cells on the block
 # ============================================================================
-# Run by KLayout: klayout -zz -rd def_path=DEF -rd png_path=PNG -r eco/picture.py
-# The DEF is read as text and each cell drawn as its LEF box: the release's
-# cells grey, the memories green, the patch (cells named rev2_* and the new
-# registers) red, and the spare clusters blue.
+# Run by KLayout: klayout -zz -rd def_path=DEF -rd png_path=PNG
+#   [-rd patch_prefix=rev3_ -rd patch_registers=NAME,...] -r eco/picture.py
+# The DEF is read as text and each cell drawn as its LEF box: the start
+# database's cells grey, the memories green, the patch (cells named with
+# the ECO's prefix and the new registers, whose names hold one of the
+# given parts) red, and the spare clusters blue.
 
 import os
 import re
@@ -15,7 +17,8 @@ import pya
 platform_dir = os.environ["FLOW_HOME"] + "/platforms/asap7"
 lefs = [platform_dir + "/lef/asap7sc7p5t_28_%s_1x_220121a.lef" % vt for vt in ("R", "L", "SL")]
 lefs += [platform_dir + "/lef/%s.lef" % name for name in ("fakeram7_256x256", "fakeram7_64x256", "fakeram_32x46")]
-new_registers = ("u_pending.level[", "u_regs.pending_peak[")
+patch_prefix = globals().get("patch_prefix", "rev2_")
+new_registers = tuple(globals().get("patch_registers", "u_pending.level[,u_regs.pending_peak[").split(","))
 
 sizes = {}
 for lef in lefs:
@@ -64,7 +67,7 @@ with open(def_path) as text:
                 layer = "MACROS"
             elif name.startswith("spare_"):
                 layer = "SPARE"
-            elif name.startswith("rev2_") or name.startswith(new_registers):
+            elif name.startswith(patch_prefix) or any(part in name for part in new_registers):
                 layer = "PATCH"
             else:
                 layer = "CELLS"
