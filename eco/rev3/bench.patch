@@ -1,8 +1,7 @@
-diff --git a/tb/xdp_model_pkg.sv b/tb/xdp_model_pkg.sv
-index 93534c0..1561031 100644
---- a/tb/xdp_model_pkg.sv
-+++ b/tb/xdp_model_pkg.sv
-@@ -158,6 +158,12 @@ package xdp_model_pkg;
+diff -ruN a/tb/xdp_model_pkg.sv b/tb/xdp_model_pkg.sv
+--- a/tb/xdp_model_pkg.sv	2026-12-23 08:43:09.482909560 +0000
++++ b/tb/xdp_model_pkg.sv	2026-12-23 08:43:09.484934177 +0000
+@@ -158,6 +158,12 @@
      block_t      expected [4][BLOCKS];
      block_t      received [4][BLOCKS];
  
@@ -15,7 +14,7 @@ index 93534c0..1561031 100644
      function new(string name, int unsigned tag, int profile, int n, int m, int b, int x);
        this.name    = name;
        this.tag     = tag;
-@@ -229,6 +235,25 @@ package xdp_model_pkg;
+@@ -229,6 +235,30 @@
        column_tag[column]     = data_tag;
      endfunction
  
@@ -24,6 +23,11 @@ index 93534c0..1561031 100644
 +      refill_column_dropped = column_dropped;
 +      refill_column_tag     = column_tag;
 +      refill_acc            = acc;
++    endfunction
++
++    // A good refill sets all four written bits, whatever m is
++    function void end_refill();
++      written = 4'hF;
 +    endfunction
 +
 +    // A failed refill drops every unit accepted since REFILL and takes its
@@ -41,11 +45,10 @@ index 93534c0..1561031 100644
      function void solve_parity();
        block_t p [4];
        for (int k = 0; k < BLOCKS; k++) begin
-diff --git a/tb/xdp_tb.sv b/tb/xdp_tb.sv
-index edd2af1..1bdf464 100644
---- a/tb/xdp_tb.sv
-+++ b/tb/xdp_tb.sv
-@@ -294,6 +294,7 @@ module xdp_tb;
+diff -ruN a/tb/xdp_tb.sv b/tb/xdp_tb.sv
+--- a/tb/xdp_tb.sv	2026-12-23 08:43:09.483155153 +0000
++++ b/tb/xdp_tb.sv	2026-12-23 08:43:09.484976569 +0000
+@@ -294,6 +294,7 @@
    int unsigned units_completed    = 0;
    int unsigned units_started      = 0;
    int          host_beat_index    = 0;
@@ -53,7 +56,7 @@ index edd2af1..1bdf464 100644
  
    bit          measure_blocks     = 1'b0;
    longint      measured_blocks    = 0;
-@@ -362,6 +363,7 @@ module xdp_tb;
+@@ -362,6 +363,7 @@
    axi_beat_t     w_queue  [$];
    axi_response_t b_queue  [$];
    axi_burst_t    ar_queue [$];
@@ -61,7 +64,7 @@ index edd2af1..1bdf464 100644
    int            w_beat            = 0;
    int            r_beat            = 0;
    longint        r_due             = 0;
-@@ -373,6 +375,11 @@ module xdp_tb;
+@@ -373,6 +375,11 @@
    int            r_error_burst     = -1;
    int            axi_ready_percent = 100;
    int            axi_delay_max     = 3;
@@ -73,7 +76,7 @@ index edd2af1..1bdf464 100644
    bit            write_base_valid  = 1'b0;
    bit [39:0]     write_next        = '0;
    bit            aw_held           = 1'b0;
-@@ -556,8 +563,10 @@ module xdp_tb;
+@@ -556,8 +563,10 @@
        pt_expect.push_back(beat_record);
        beats_accepted++;
        host_beat_index = int'(beat.index);
@@ -85,7 +88,7 @@ index edd2af1..1bdf464 100644
        if (beat.tail)
          units_completed++;
        if (measure_blocks && beat.index[0]) begin
-@@ -661,6 +670,7 @@ module xdp_tb;
+@@ -661,6 +670,7 @@
        w_queue.delete();
        b_queue.delete();
        ar_queue.delete();
@@ -93,7 +96,7 @@ index edd2af1..1bdf464 100644
        w_beat           = 0;
        r_beat           = 0;
        writes_open      = 0;
-@@ -759,6 +769,7 @@ module xdp_tb;
+@@ -759,6 +769,7 @@
        if (ar_queue.size() == 0)
          r_due = cycle + $urandom_range(axi_delay_max);
        ar_queue.push_back(burst);
@@ -101,7 +104,7 @@ index edd2af1..1bdf464 100644
        read_bursts++;
        reads_open++;
        if (reads_open > 4)
-@@ -773,16 +784,17 @@ module xdp_tb;
+@@ -773,16 +784,17 @@
          r_beat = 0;
          reads_open--;
          void'(ar_queue.pop_front());
@@ -121,8 +124,63 @@ index edd2af1..1bdf464 100644
        axi_rlast  <= (r_beat == 15);
      end
  
-@@ -1733,9 +1745,160 @@ module xdp_tb;
-     finish_refill(3);
+@@ -1155,6 +1167,8 @@
+     end
+     else begin
+       expect_reg(slot_reg(slot, SLOT_STATUS), 32'h0f1, $sformatf("slot %0d open with all written bits after refill", slot), 32'h0f7);
++      if (slot_stripe[slot] != null)
++        slot_stripe[slot].end_refill();
+       refills_done++;
+     end
+   endtask
+@@ -1166,6 +1180,21 @@
+                {what, ": state and written bits"}, 32'h0f7);
+   endtask
+ 
++  // Sends a column right after REFILL. The unit waits in the update FIFO
++  // until the refill ends good, and its column must then still be in the mask.
++  task automatic unit_during_refill(int slot, int column);
++    stripe       st = slot_stripe[slot];
++    int unsigned unit;
++
++    unit = send_column(st, column);
++    wait_started(unit, $sformatf("column %0d of %s during the refill", column, st.name));
++    expect_state(slot, STATE_REFILLING, $sformatf("%s: first beat of column %0d taken while the slot refills", st.name, column));
++    finish_refill(slot);
++    wait_units(unit, $sformatf("column %0d of %s after the refill", column, st.name));
++    settle();
++    check_mask_and_written(slot, $sformatf("%s: column %0d taken during a good refill (interface section 8)", st.name, column));
++  endtask
++
+   // ==========================================================================
+   // Bank arbitration registers
+   // ==========================================================================
+@@ -1712,17 +1741,14 @@
+     r_error_burst = -1;
+ 
+     command(OP_REFILL, 1);
+-    finish_refill(1);
+-    last = send_column(p, 3);
+-    wait_units(last, "last column of P");
+-    settle();
++    unit_during_refill(1, 3);
+     close_stripe(1);
+     finish_close(1);
+ 
+     // Unit 1 of Q is never written, so eviction sends zeros over P's parity
+     q = new_stripe("Q", 601, 1, 3, 2);
+     open_stripe(0, q);
+-    for (int d = 0; d < 3; d++)
++    for (int d = 0; d < 2; d++)
+       last = send_column(q, d);
+     wait_units(last, "stripe Q");
+     settle();
+@@ -1730,12 +1756,162 @@
+     evict_stripe(0, address_q);
+     finish_evict(0, q, address_q, mask);
+     refill_stripe(3, q, address_q, mask);
+-    finish_refill(3);
++    unit_during_refill(3, 2);
      close_stripe(3);
      finish_close(3);
 +
@@ -248,10 +306,9 @@ index edd2af1..1bdf464 100644
 +    expect_reg(slot_reg(0, SLOT_STATUS), STATE_FAILED, "G: FAILED with no written bit once column 1 has passed", 32'h0f7);
 +
 +    command(OP_REFILL, 0);
-+    finish_refill(0);
-+    void'(send_column(st, 2));
++    unit_during_refill(0, 2);
 +    last = send_column(st, 3);
-+    wait_units(last, "columns 2 and 3 of G");
++    wait_units(last, "column 3 of G");
 +    settle();
 +    expect_reg(slot_reg(0, SLOT_MASK), 32'(st.mask()), "G: mask after the second refill and columns 2 and 3");
 +
@@ -282,7 +339,7 @@ index edd2af1..1bdf464 100644
    // ---------------------------------------------------------------- errors
    task automatic run_errors();
      stripe       s;
-@@ -1960,9 +2123,189 @@ module xdp_tb;
+@@ -1960,9 +2136,189 @@
      settle();
      close_stripe(1);
      finish_close(1);
@@ -472,11 +529,18 @@ index edd2af1..1bdf464 100644
    // ---------------------------------------------------------------- mask_roundtrip
    task automatic run_mask_roundtrip();
      stripe       s;
-diff --git a/tests/cases/code_tables.svh b/tests/cases/code_tables.svh
-index c24fe94..e076c50 100644
---- a/tests/cases/code_tables.svh
-+++ b/tests/cases/code_tables.svh
-@@ -11,6 +11,7 @@ localparam int TABLE_FULL_A = 0;
+@@ -2000,6 +2356,7 @@
+     finish_refill(2);
+     wait_units(last + 1, "rest of S and T");
+     settle();
++    check_mask_and_written(2, "S after a refill under its last columns");
+     close_stripe(2);
+     close_stripe(0);
+     finish_close(0);
+diff -ruN a/tests/cases/code_tables.svh b/tests/cases/code_tables.svh
+--- a/tests/cases/code_tables.svh	2026-12-23 08:43:09.483538392 +0000
++++ b/tests/cases/code_tables.svh	2026-12-23 08:43:09.485121893 +0000
+@@ -11,6 +11,7 @@
  localparam int TABLE_FULL_B = 1;
  localparam int TABLE_MIXED  = 2;
  localparam int TABLE_SPARSE = 3;
@@ -484,7 +548,7 @@ index c24fe94..e076c50 100644
  
  // weight 4, unit order changes from column to column
  localparam bit [10:0] CODE_FULL_A [28][4] = '{
-@@ -100,12 +101,16 @@ localparam bit [10:0] CODE_SPARSE [8][4] = '{
+@@ -100,12 +101,16 @@
    '{'h000, 'h69d, 'h000, 'h47e}
  };
  
