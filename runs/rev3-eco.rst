@@ -1,0 +1,207 @@
+.. ===========================================================================
+.. rev3-eco.rst
+.. Record of the revision 3 functional ECO (repair of five faults)
+.. ===========================================================================
+
+==================================
+Revision 3 ECO, record of the runs
+==================================
+
+1 Faults and repair
+===================
+
+Releases 1.0 and 1.1 carry five faults that show at the ports. Four of
+them end with a stripe closed with wrong parity while CLOSE is accepted,
+and the fifth loses a status bit. Revision 3 mends them in the RTL and
+repairs the routed database of release 1.1 by a second functional ECO.
+
+=====  ==============================================  ==============================================
+Case   Cause in the released RTL                       Repair
+=====  ==============================================  ==============================================
+1      The column check read only the mask register,   The check also sees the unit accepted in the
+       which takes a unit's column two edges after     cycle before (``unit_start`` with its slot and
+       its first beat. A unit right behind a one-beat  column), so the repeat is refused with
+       unit of the same column was accepted.           ``column_repeat``.
+2      RELEASE tested the slot counts, which take a    A command tests the counts and the first beat
+       unit in at the edge that ends its check, so a   in its check (``command_quiet``). RELEASE is
+       unit checked in RELEASE's cycle was accepted    refused against it and the unit is accepted.
+       into an IDLE slot.
+3      Dispatch held a block only for the same slot    A block waits until four cycles after the last
+       and index. A short unit with an odd number of   block on its banks (same k[0]), whatever the
+       blocks put the next unit's block 0 on the same  slots and lengths (``bank_hazard``).
+       banks two cycles later.
+4, 5   Units held for a REFILLING slot were issued     Entries of a FAILED slot leave the FIFO as
+       into the banks once the refill failed. OPEN     markers, with no update. OPEN and REFILL need a
+       and REFILL from FAILED did not wait for a       quiet slot. A failed refill puts the mask back
+       quiet slot, and REFILL kept a mask whose        to its value at REFILL, held in a copy that
+       updates the refill then overwrote.              follows the mask until the slot enters
+                                                       REFILLING (``refill_mask_q``, 112 flops).
+=====  ==============================================  ==============================================
+
+The outcomes are stated in the interface document, sections 4 to 8.
+
+2 Tests
+=======
+
+Each case has a test in the errors or spill_errors run of the testbench,
+which stays at twelve runs. Both runs were compared with the reference
+model, whose stripe is saved at REFILL and restored when the refill fails.
+The results below are from sign-off's bench check with the bench of
+``eco/rev3/bench.patch``, first on release 1.1's RTL and then on the
+patched RTL.
+
+=====  ======================================  ================================================  ======
+Case   Test (run, task)                        Released RTL                                      Patched
+=====  ======================================  ================================================  ======
+1      errors, ``repeat_behind_one_beat``      FAIL: SLOT1_ERROR reads 0x10, expected 0x14; the  PASS
+                                               eviction differs from the model in 256 blocks
+2      errors, ``release_meets_first_beat``    FAIL: RELEASE and the first beat 7 cycles after   PASS
+                                               ``reg_req`` both taken (state IDLE, mask 0x2)
+3      errors, ``short_unit_before_stream``    FAIL: the parity store's assertion (lane read     PASS
+                                               and write-back of one bank in one cycle); with
+                                               the assertion's stop lifted, 2 parity blocks of
+                                               slot 1 differ from the model
+4      spill_errors,                           FAIL: OPEN taken while the unit of column 1 was   PASS
+       ``open_after_failed_refill``            still arriving; 384 parity blocks of the new
+                                               stripe differ from the model
+5      spill_errors,                           FAIL: SLOT0_MASK reads 0x3 after the failed       PASS
+       ``refill_again_after_failure``          refill, expected 0x1; CLOSE taken with columns
+                                               0, 2 and 3 only
+=====  ======================================  ================================================  ======
+
+On the released RTL the bench run ended SIGNOFF FAIL with errors and
+spill_errors failing and the ten other runs passing. On the patched RTL all
+twelve runs passed, at 2.0 cycles per block. The errors run grew from
+19,119 to 30,743 cycles and spill_errors from 14,463 to 33,307.
+
+Known weaknesses of these tests:
+
+- Case 2 sweeps the first beat from 12 down to 3 cycles after ``reg_req``
+  in one pass at one clock phase, and stops one try after the first refused
+  RELEASE. Only the meeting try's stripe is closed and checked.
+- Case 3 checks slot 1 only, and the port showed no stall on either RTL, so
+  the cost of the bank spacing is not measured.
+- Cases 4 and 5 use one timing (column 1 about 100 cycles into the refill).
+- Not tested: CLOSE one or two edges after a first beat, RELEASE from FAILED
+  while dropped units drain, and a SLOTs_MASK write in FAILED while they
+  drain.
+
+3 The ECO
+=========
+
+``make signoff`` builds release 1.0 from the released files, runs the ECO
+of revision 2 on it, and runs the ECO of revision 3 on the routed database
+of revision 2 (``build/rev2/rev2``), in this order:
+
+1. The patches of ``eco/rev2`` and then ``eco/rev3`` are applied to a copy
+   of the released RTL and bench under ``build/rev3/src``, and the patched
+   RTL is synthesized again.
+2. ``eco/cone_match.py`` simulates the routed netlist of revision 2 and the
+   new netlist with the same 32,768 random words on every register, memory
+   and input port. An endpoint whose word differs is changed. A net of the
+   new netlist whose word (or its inverse) a routed net has is read from
+   that net. The patch copies only the gates in between.
+3. Five nets of the RTL are kept through synthesis, each with a partner
+   that adds the new term behind it (``eco/rev3/cuts.txt``). The routed net
+   with the first one's word gives its loads to the partner: the mask hit of
+   the column check, the head's update flag, the pending-buffer hit, the
+   command's configuration check and its quiet test.
+4. ``eco/functional.tcl`` (the script of revision 2, which now takes the
+   round's name and start database, and rebuilds revision 2 to the same DEF)
+   places the patch with every start cell locked, sweeps the old logic,
+   stitches the new flops into the chains through delay cells, routes the
+   touched nets, repairs only new cells and fills.
+
+The first method of revision 2, copying whole fan-in cones by name, does
+not serve here: synthesis maps 12,253 endpoints of the changed netlist
+differently, and the changed ones include the bank controls behind the
+issue decision.
+
+4 Trials
+========
+
+Every trial started from the same routed database of revision 2. The
+figures are the flow's own extraction at the slow corner (setup) and the
+fast one (hold).
+
+===============================================  =======  ==========  =========  ======
+Patch                                            Gates    Setup (ps)  Hold (ps)  Moved
+===============================================  =======  ==========  =========  ======
+No cuts, 4,096 and 65,536 words                  1,839 /  --          --         --
+                                                 1,972
+Cuts on the issue decision                       1,357    stopped     --         --
+Nets behind a cut matched for endpoints          1,230    -426.5      +12.05     0
+Inverse matches, mask copy from the state        1,241    -467.4      +12.04     0
+Cuts on the head flag, pending hit, commands     560      -84.2       +12.05     0
+Quiet test for commands only, no tap on a cut    646      +0.6        +12.05     0
+Every match proved by an SMT solver              653      +3.0        +12.05     0
+===============================================  =======  ==========  =========  ======
+
+- Without cuts the changed endpoints depended on the number of words (434
+  at 4,096, 466 at 65,536), and the patch copied the bank address and
+  arbitration logic behind the issue decision.
+- The cuts on the issue nets found five of them, but the bank controls of
+  the parity store read the decision through merged gates that no net
+  carries. The first detailed route of that patch held 47 to 65
+  violations for 20 rounds around (107, 156) um, among the bank address
+  registers, where 600 taps and copied gates had gathered; it was stopped.
+- Matching nets behind a cut for the endpoints' cones routed, but setup
+  missed by 426 ps from ``u_regs.slot_state`` through the copied issue
+  logic into ``u_parity_store.bank_write[6]``. The snapshot of the mask,
+  taken by the REFILL decode, missed by 142 ps on 28 loads; it now follows
+  the mask while the slot is not REFILLING.
+- The RTL was recast so that each change enters at a net that the routed
+  netlist has: the head's update flag (a FAILED slot's entry counts as a
+  marker), the pending hit (the bank spacing joins it), and the command's
+  configuration check. All five cuts were found, and only the mask logic,
+  its clock-gate enables and ``marker_q`` stayed changed.
+- The quiet test then included the unit in its check for the engines as
+  well, and missed by 84 ps from ``u_ingress.in_slot`` to the spill engine's
+  launch. Only the commands need that term: a CLOSING or EVICTING slot
+  accepts no unit. A tap on a cut net is dropped too, since the patch gate
+  is its only load.
+
+- The first whole sign-off run of that layout failed equiv and rtl on the
+  112 mask registers, and gatesim on 7 of 12 runs (columns refused as
+  repeats, parity of closed stripes wrong). The patched netlist equalled
+  the new synthesis on every simulated word, but an SMT query on one mask
+  register's next state (z3) found a state where they differ: a command
+  decode with the slot's counts not zero. Some reused nets agreed with the
+  patch's nets on every random word and differed only under such rare
+  conditions. ``eco/cone_match.py`` now proves every cut and every reused
+  net with the solver before the patch reads it; it refused 23 of 192, and
+  copies their gates instead. The same query on the new layout is
+  unsatisfiable. The run was stopped after those checks.
+
+The last patch has 653 gates, 112 flops, 322 taps, 112 delay cells and 14
+inverters (1,213 cells), and sweeps 228 gates. Its worst setup path at the slow corner is release 1.0's issue path
+from the slot state into the bank address registers, at +3.0 ps. The head
+flag now passes one more gate (``slot_failed`` of the head's slot), which
+takes the margin that the path had. Hold is +12.05 ps at the fast corner.
+No start cell moved. A sign-off run of equiv, rtl, gatesim and frozen on
+this layout passed: 1,236 cells added, 228 removed, 0 resized, 0 moved and
+2,276 nets rerouted.
+
+5 Bounds of the ECO configuration
+=================================
+
+The goals of ``signoff/xdp_encoder_rev3.toml`` derive from the patch:
+
+=================  =====  =====================================================
+Goal               Bound  Reason
+=================  =====  =====================================================
+Cells moved        0      start cells are locked from the patch to the end
+Cells added        1,300  1,213 cells of the patch and delay cells, with room
+                          for 87 repair cells (23 in the last layout)
+Cells removed      228    the swept gates, and no other
+Nets rerouted      3,298  twice the 1,649 nets whose pins the first routed
+                          patch changed (1,662 in the last layout)
+Setup at SS        0      the limit: the repair's term takes the issue path's
+                          margin
+Hold at FF         +9.2   release 1.0's first signed-off figure
+=================  =====  =====================================================
+
+6 Sign-off runs
+===============
+
+Not yet run.
