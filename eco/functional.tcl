@@ -415,6 +415,11 @@ foreach inst [$block getInsts] {
   dict lappend gate_flops [dict get $leaf_gates [$net getName]] $inst
 }
 
+# A leaf takes at most eco_leaf_flops new flops: 34 new flops on one leaf
+# of the register block took its pins to 63.8 ps of slew at the typical
+# corner, over the limit of 60, so the next leaves out take the rest.
+set eco_leaf_flops 6
+set leaf_added {}
 set leaf_report [open $dir/clock_leaves.rpt w]
 foreach flop $new_flops {
   set clock_iterm [$flop findITerm CLK]
@@ -429,6 +434,10 @@ foreach flop $new_flops {
     error "$eco: no start flop behind $gate for [$flop getName]"
   }
   foreach inst [dict get $gate_flops $gate] {
+    set name [[[$inst findITerm CLK] getNet] getName]
+    if {[dict exists $leaf_added $name] && [dict get $leaf_added $name] >= $eco_leaf_flops} {
+      continue
+    }
     lassign [center $inst] cx cy
     set distance [expr {abs($cx - $x) + abs($cy - $y)}]
     if {$nearest eq "" || $distance < $best} {
@@ -436,7 +445,11 @@ foreach flop $new_flops {
       set best $distance
     }
   }
+  if {$nearest eq ""} {
+    error "$eco: every leaf behind $gate has $eco_leaf_flops new flops"
+  }
   set leaf [[$nearest findITerm CLK] getNet]
+  dict incr leaf_added [$leaf getName]
   $clock_iterm disconnect
   $clock_iterm connect $leaf
   touch $leaf
