@@ -415,11 +415,15 @@ foreach inst [$block getInsts] {
   dict lappend gate_flops [dict get $leaf_gates [$net getName]] $inst
 }
 
-# A leaf takes at most eco_leaf_flops new flops: 34 new flops on one leaf
+# A round with many new flops gives them leaf buffers of their own
+# (ECO_LEAF_BUFFERS): hung on the nearest leaves, 34 new flops on one leaf
 # of the register block took its pins to 63.8 ps of slew at the typical
-# corner, over the limit of 60, so the next leaves out take the rest.
-set eco_leaf_flops 6
-set leaf_added {}
+# corner, over the limit of 60, and six on each of 20 leaves delayed a
+# leaf of the FIFO count by enough to miss setup by 6.7 ps. Each new leaf
+# buffer takes the parent net of the leaf that the nearest start flop is
+# on, so that the tree above gains one buffer input and no flop.
+set eco_leaf_buffers [expr {[info exists ::env(ECO_LEAF_BUFFERS)] && $::env(ECO_LEAF_BUFFERS)}]
+set leaf_groups {}
 set leaf_report [open $dir/clock_leaves.rpt w]
 foreach flop $new_flops {
   set clock_iterm [$flop findITerm CLK]
@@ -434,10 +438,6 @@ foreach flop $new_flops {
     error "$eco: no start flop behind $gate for [$flop getName]"
   }
   foreach inst [dict get $gate_flops $gate] {
-    set name [[[$inst findITerm CLK] getNet] getName]
-    if {[dict exists $leaf_added $name] && [dict get $leaf_added $name] >= $eco_leaf_flops} {
-      continue
-    }
     lassign [center $inst] cx cy
     set distance [expr {abs($cx - $x) + abs($cy - $y)}]
     if {$nearest eq "" || $distance < $best} {
@@ -445,15 +445,56 @@ foreach flop $new_flops {
       set best $distance
     }
   }
-  if {$nearest eq ""} {
-    error "$eco: every leaf behind $gate has $eco_leaf_flops new flops"
-  }
   set leaf [[$nearest findITerm CLK] getNet]
-  dict incr leaf_added [$leaf getName]
+  if {$eco_leaf_buffers} {
+    set leaf_driver [net_driver $leaf]
+    if {$leaf_driver eq ""} {
+      error "$eco: leaf [$leaf getName] has no driver"
+    }
+    set parent [[input_iterm [$leaf_driver getInst]] getNet]
+    dict lappend leaf_groups [$parent getName] $flop
+    puts $leaf_report "[$flop getName] behind [$parent getName] of $gate, beside [$nearest getName] at [format %.1f [expr {$best / 1000.0}]] um"
+    continue
+  }
   $clock_iterm disconnect
   $clock_iterm connect $leaf
   touch $leaf
   puts $leaf_report "[$flop getName] on [$leaf getName] of $gate, beside [$nearest getName] at [format %.1f [expr {$best / 1000.0}]] um"
+}
+
+# Each parent's new flops, in order of x, go to leaf buffers of at most
+# eco_leaf_flops flops, each placed at the mean of its flops
+proc by_x {first second} {
+  return [expr {[lindex [center $first] 0] - [lindex [center $second] 0]}]
+}
+
+set eco_leaf_master BUFx12f_ASAP7_75t_L
+set eco_leaf_flops  24
+set leaf_index 0
+dict for {parent_name flops} $leaf_groups {
+  set parent [$block findNet $parent_name]
+  set flops [lsort -command by_x $flops]
+  for {set first 0} {$first < [llength $flops]} {incr first $eco_leaf_flops} {
+    set chunk [lrange $flops $first [expr {$first + $eco_leaf_flops - 1}]]
+    set buffer [odb::dbInst_create $block [$db findMaster $eco_leaf_master] "$eco\_clock_$leaf_index"]
+    set net [odb::dbNet_create $block "$eco\_clock_net_$leaf_index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    set points {}
+    foreach flop $chunk {
+      set clock_iterm [$flop findITerm CLK]
+      $clock_iterm disconnect
+      $clock_iterm connect $net
+      lappend points [center $flop]
+    }
+    place_at_mean $buffer $points
+    lappend new_insts $buffer
+    touch $parent
+    touch $net
+    puts $leaf_report "$eco\_clock_$leaf_index on $parent_name drives [llength $chunk] new flops"
+    incr leaf_index
+  }
 }
 close $leaf_report
 

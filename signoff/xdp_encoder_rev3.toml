@@ -18,9 +18,10 @@ gds   = "build/rev3/final/xdp_encoder.gds"
 [frozen]
 start  = "build/rev2/final/xdp_encoder.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the repair changes ingress, dispatch and the register block by a functional ECO on the routed database of release 1.1; except lists what the ECO adds to the clock tree (the 112 flops that hold each slot's mask at REFILL) and the cells of the old logic that its sweep removes"
+reason = "the repair changes ingress, dispatch and the register block by a functional ECO on the routed database of release 1.1; except lists what the ECO adds to the clock tree (the 112 flops that hold each slot's mask at REFILL and the leaf buffers that drive them) and the cells of the old logic that its sweep removes"
 except = [
   "u_regs.g_slot*.refill_mask_q*",
+  "rev3_clock_*",
   # begin removed cells: written by eco/frozen_except.py from the ECO's patch.rpt
   "_060976_",
   "_064685_",
