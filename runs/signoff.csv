@@ -27,3 +27,17 @@ xdp_encoder-rev2,setup_slack_ns,0.043454
 xdp_encoder-rev2,synth_cells,55783
 xdp_encoder-rev2,timed_endpoints,71526
 xdp_encoder-rev2,wire_length_um,1.62012e+06
+xdp_encoder-rev3,bench_cycles_per_block,2
+xdp_encoder-rev3,cell_area_um2,12021.4
+xdp_encoder-rev3,core_area_um2,89160.2
+xdp_encoder-rev3,die_area_um2,92846
+xdp_encoder-rev3,excepted_endpoints,1405
+xdp_encoder-rev3,exceptions,18
+xdp_encoder-rev3,hold_slack_ns,0.010418
+xdp_encoder-rev3,max_delays_ns,0.9375
+xdp_encoder-rev3,period_ns,0.9375
+xdp_encoder-rev3,power_mw,131.969
+xdp_encoder-rev3,setup_slack_ns,0.01477
+xdp_encoder-rev3,synth_cells,56647
+xdp_encoder-rev3,timed_endpoints,71974
+xdp_encoder-rev3,wire_length_um,1.63256e+06
