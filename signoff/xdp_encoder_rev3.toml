@@ -348,11 +348,11 @@ built     = "build/rev3/views/xdp_encoder.pins"
 # margin it takes, so setup is held at the block's limit. Hold keeps at
 # least release 1.0's first signed-off figure (+9.2 ps). The bounds on
 # cells added and removed and on nets rerouted follow from the patch
-# (record of the revision 3 ECO): 1,213 cells of the patch (112 flops, 667
+# (record of the revision 3 ECO): 1,222 cells of the patch (112 flops, 667
 # gates and inverters, 322 taps, 112 delay cells on the new flops' scan
-# outputs), with room for 87 cells of repair; the 228 gates of the old
-# logic that the sweep removes, and no other; twice the 1,649 nets whose
-# pins the first routed patch changed.
+# outputs, 9 leaf buffers), with room for 78 cells of repair; the 228 gates
+# of the old logic that the sweep removes, and no other; twice the 1,649
+# nets whose pins the first routed patch changed.
 [[goal]]
 figure = "cells_moved"
 max    = 0
