@@ -571,6 +571,7 @@ Arc at SS (largest entry)       Release 1.0  Release 1.1  Change
   FF the arcs move by up to 13.6 ps. Input pin loads change by at most
   3.2 fF (``scan_in[2]``, 15.7 to 18.9 fF, at SS). That pin's net has the
   same pins as before, and the router rewired it beside the patch.
+
 - Hold and clocks: the ECO added 6 flops on existing leaves of ``clk`` and
   changed no clock buffer. Port budgets count from the same registers as in
   section 4.
@@ -586,3 +587,51 @@ Arc at SS (largest entry)       Release 1.0  Release 1.1  Change
 ----------------
 
 .. include:: spare_cells.rst
+
+16 Release 1.2
+==============
+
+Release 1.2 repairs release 1.1 by a second functional ECO on its routed
+database (``eco/rev3``). The design revision in ID stays 2. What changes
+for the top is listed here. The figures come from the views that ``make rev3-views`` writes from
+the ECO database (``views/rev3``), compared with release 1.1's.
+
+16.1 What firmware sees
+-----------------------
+
+Five faults of releases 1.0 and 1.1 are mended, and the interface document
+states the outcomes (sections 4 to 8):
+
+- a unit right behind a one-beat unit of the same column is refused with
+  ``column_repeat``;
+- RELEASE, OPEN and REFILL are refused while a unit of the slot is in its
+  check or still draining, and the unit wins against RELEASE;
+- a block waits four cycles after the last block on its banks, after any
+  unit length, so a short unit damages only its own slot;
+- a refill that fails drops the units taken since REFILL and puts the mask
+  back to its value at REFILL, and OPEN and REFILL wait until the slot is
+  quiet.
+
+The register map, the ports and ID (0x5844_5032) are unchanged, so
+firmware cannot tell release 1.2 from release 1.1 by ID.
+
+16.2 What the top sees
+----------------------
+
+- Outline, pins and pin order: unchanged, as at release 1.1.
+- LEF obstructions: 80,001 rectangles against 79,508, on M2 to M7 and on
+  the cell layers, inside the block, where the ECO placed and routed.
+- Liberty models (``views/rev3/xdp_encoder_{SS,TT,FF}.lib``): the same pins
+  and arcs. Area is 43,264.5 um2 against 43,150.7. The ``clk`` minimum
+  period at SS rises from 902.4 to 935.0 ps, 2.5 ps below its period of
+  937.5 ps, because the issue path of dispatch gained a term. Every other
+  entry moves by less than 4.5 ps (``wr_data[109]`` setup at SS), and at FF
+  by less than 1.8 ps. ``scan_in[2]``'s load rises from 19.0 to 21.3 fF.
+- Hold and clocks: the 112 new flops hang on nine new leaf buffers
+  (BUFx12f, at most 24 flops each), which take the parent nets of the
+  leaves beside them. No clock buffer of release 1.1 changed, and port
+  budgets count from the same registers as in section 4.
+- Scan: the new flops join chains 0 and 1 through delay cells, which grow
+  from 975 to 991 and 1,071 flops. The chains are 974 to 1,071 flops
+  long, within the 10% balance. Both grew by an even number, so their
+  polarity is unchanged. A tester's patterns for these two chains change.

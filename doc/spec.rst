@@ -394,4 +394,9 @@ Revision  Release  Change
 2         1.1      PENDING_LEVEL register (interface section 3.9) and ID
                    0x5844_5032, made as a functional ECO on the routed
                    database of release 1.0
+2         1.2      Repair of the column check, RELEASE, OPEN and REFILL
+                   against units in progress, the bank spacing after short
+                   units and the failed refill (interface sections 4 to 8),
+                   made as a functional ECO on the routed database of
+                   release 1.1. The register map and ID are unchanged.
 ========  =======  ===========================================================
