@@ -1,19 +1,21 @@
 .. ===========================================================================
 .. rev3-eco.rst
-.. Record of the revision 3 functional ECO (repair of five faults)
+.. Record of the functional ECO of release 1.2 (repair of five faults)
 .. ===========================================================================
 
-==================================
-Revision 3 ECO, record of the runs
-==================================
+==================================================
+Release 1.2 ECO (``eco/rev3``), record of the runs
+==================================================
 
 1 Faults and repair
 ===================
 
 Releases 1.0 and 1.1 carry five faults that show at the ports. Four of
 them end with a stripe closed with wrong parity while CLOSE is accepted,
-and the fifth loses a status bit. Revision 3 mends them in the RTL and
-repairs the routed database of release 1.1 by a second functional ECO.
+and the fifth loses a status bit. Release 1.2 mends them in the RTL (the
+patches of ``eco/rev3``, the third round of the design after release 1.0's
+layout and revision 2) and repairs the routed database of release 1.1 by a
+second functional ECO. The register map and ID are unchanged.
 
 =====  ==============================================  ==============================================
 Case   Cause in the released RTL                       Repair
@@ -74,6 +76,16 @@ spill_errors failing and the ten other runs passing. On the patched RTL all
 twelve runs passed, at 2.0 cycles per block. The errors run grew from
 19,119 to 30,743 cycles and spill_errors from 14,463 to 33,307.
 
+The first whole sign-off run left mutant 94 alive: the refill error held at
+1 where the mask is restored, so that a good refill also drops the columns
+taken during it. A unit is now taken during a good refill on every slot
+(spill_errors on slots 0, 1 and 3, mask_roundtrip on slot 2), and its column
+and updates are checked after the refill and at CLOSE. The mutant, and a
+copy of it for each slot alone, fail (for slot 1: ``P: column 3 taken during
+a good refill (interface section 8): mask: register 054 reads 00000007,
+expected 0000000f``); the patched RTL passes, and the two runs grew by 16
+and 40 cycles.
+
 Known weaknesses of these tests:
 
 - Case 2 sweeps the first beat from 12 down to 3 cycles after ``reg_req``
@@ -85,6 +97,9 @@ Known weaknesses of these tests:
 - Not tested: CLOSE one or two edges after a first beat, RELEASE from FAILED
   while dropped units drain, and a SLOTs_MASK write in FAILED while they
   drain.
+- The units taken during a good refill rely on the refill outlasting the
+  register access of REFILL. The test checks that the slot still reads
+  REFILLING at the unit's first beat, but the margin is not measured.
 
 3 The ECO
 =========
@@ -135,6 +150,8 @@ Inverse matches, mask copy from the state        1,241    -467.4      +12.04    
 Cuts on the head flag, pending hit, commands     560      -84.2       +12.05     0
 Quiet test for commands only, no tap on a cut    646      +0.6        +12.05     0
 Every match proved by an SMT solver              653      +3.0        +12.05     0
+At most six new flops on a leaf                  653      -6.7        +12.05     0
+Leaf buffers of their own for the new flops      653      +2.5        +11.84     0
 ===============================================  =======  ==========  =========  ======
 
 - Without cuts the changed endpoints depended on the number of words (434
@@ -173,14 +190,23 @@ Every match proved by an SMT solver              653      +3.0        +12.05    
   copies their gates instead. The same query on the new layout is
   unsatisfiable. The run was stopped after those checks.
 
-The last patch has 653 gates, 112 flops, 322 taps, 112 delay cells and 14
-inverters (1,213 cells), and sweeps 228 gates. Its worst setup path at the slow corner is release 1.0's issue path
-from the slot state into the bank address registers, at +3.0 ps. The head
-flag now passes one more gate (``slot_failed`` of the head's slot), which
-takes the margin that the path had. Hold is +12.05 ps at the fast corner.
-No start cell moved. A sign-off run of equiv, rtl, gatesim and frozen on
-this layout passed: 1,236 cells added, 228 removed, 0 resized, 0 moved and
-2,276 nets rerouted.
+- The second whole run then failed only on clock slew (section 6): the
+  patch had hung the new flops on the leaves of the nearest start flops,
+  34 of them on one leaf. At most six new flops on a leaf spread them over
+  20 leaves, and the flow's setup fell to -6.7 ps: a leaf that also clocks
+  ``u_ingress.fifo_count[0]``, a BUFx4f with 17 loads, gained six flops and
+  launched the issue path later. The new flops now get nine leaf buffers of
+  their own (BUFx12f, at most 24 flops each), each on the parent net of the
+  leaf beside them, so that the tree above gains one buffer input and no
+  flop.
+
+The last patch has 653 gates, 112 flops, 322 taps, 112 delay cells, 14
+inverters and 9 leaf buffers (1,222 cells), and sweeps 228 gates. Its worst
+setup path at the slow corner is release 1.0's issue path, from the slot
+state into the bank address registers, at +2.5 ps. The head flag now
+passes one more gate (``slot_failed`` of the head's slot), which takes the
+margin that the path had. Hold is +11.84 ps at the fast corner. No start
+cell moved.
 
 5 Bounds of the ECO configuration
 =================================
@@ -191,8 +217,8 @@ The goals of ``signoff/xdp_encoder_rev3.toml`` derive from the patch:
 Goal               Bound  Reason
 =================  =====  =====================================================
 Cells moved        0      start cells are locked from the patch to the end
-Cells added        1,300  1,213 cells of the patch and delay cells, with room
-                          for 87 repair cells (23 in the last layout)
+Cells added        1,300  1,222 cells of the patch, delay cells and leaf
+                          buffers, with room for 78 repair cells
 Cells removed      228    the swept gates, and no other
 Nets rerouted      3,298  twice the 1,649 nets whose pins the first routed
                           patch changed (1,662 in the last layout)
@@ -204,4 +230,27 @@ Hold at FF         +9.2   release 1.0's first signed-off figure
 6 Sign-off runs
 ===============
 
-Not yet run.
+``make signoff SIGNOFF_FLAGS='--record -j 14'`` ran three times:
+
+- On the layout before the proofs (``bdd2512``): equiv and rtl failed on
+  the 112 mask registers and gatesim on 7 of 12 runs, and mutant 94
+  survived (sections 2 and 4). The run was stopped.
+- On the proved layout (``43ce3d1``): every check passed but clocks, which
+  failed on slew at the typical corner in both modes: ``63.753 ps (at most
+  60), u_regs.g_slot[1].refill_mask_q[27]$_DFFE_PP_/CLK; 44 of 15722 pins
+  over``. The patch had hung 34, 25, 17, 15 and 11 new flops on five leaves
+  of the register block (``clock_leaves.rpt``). The new flops now have
+  leaf buffers of their own (section 4). Setup, hold, IR,
+  power, routing, DRC, LVS, equiv, gatesim, mutants (mutant 94 caught;
+  96, 97 and 106 left, the survivors of release 1.1's run under new
+  numbers) and the goals passed in that run.
+- On the layout with the leaf buffers (``aedb099``, 10:04 to 11:08 UTC):
+  **SIGNOFF PASS**, 30 checks passed, not applicable antenna, levels,
+  faults and record (figures written). Setup +14.8 ps at SS
+  (``u_ingress.fifo_count[0]`` into ``u_parity_store.bank_addr[17]``), hold
+  +10.4 ps at FF in both modes, 1,236 cells added, 228 removed, 0 resized,
+  0 moved, 2,223 nets rerouted, IR 1.74% on VDD and 1.88% on VSS, power
+  132.0 mW, coverage 99.5% and 99.1%, mutants 30 of 30 and 17 of 20. The
+  project's checks passed beside it (runs/signoff-rev3.txt).
+
+The ``--release`` run of this build is not yet run.

@@ -110,6 +110,7 @@ Run   Change                  Netlist       Stage   WNS (ps)   TNS (ns)   Hold  
 33A   bank selects in strips  2f3155d59d0e  groute  -35.7      --         +10.2   333       --    43,736
 33B   room at bank pins       2f3155d59d0e  groute  +3.1       --         +10.0   86        --    43,303
 33C   channel mouth cap       2f3155d59d0e  groute  +56.9      --         +10.1   34        --    43,208
+R3    release 1.2 ECO         0d4bac2f0816  eco     +2.5       0          +11.84  --        0     44,108
 ====  ======================  ============  ======  =========  =========  ======  ========  ====  ======
 
 From run 23 on the 92 scan crossings are bounded by the constraints and
@@ -200,4 +201,9 @@ Run   Record                                           Decision
       (rev2-eco.rst)                                   added, 307 removed, 2,357 nets rerouted,
                                                        setup +43.5 ps, hold +11.0 ps; whole run
                                                        SIGNOFF PASS, --release SIGNOFF PASS
+R3    Release 1.2 ECO on release 1.1's database        repair of five faults (rev3-eco.rst): 1,236
+      (rev3-eco.rst)                                   added, 228 removed, 0 moved, 2,276 nets
+                                                       rerouted, setup +14.8 ps, hold +10.4 ps;
+                                                       whole run SIGNOFF PASS at ``aedb099``,
+                                                       --release not yet run
 ====  ===============================================  ===============================================

@@ -23,33 +23,35 @@ registers are blue and lane 1's orange.
 ## Targets
 
 Targets against measured results are listed below, each with the run that
-measured it. Every figure is from layout run 33 and its whole sign-off run
-at commit `c09df82`, unless another source is named. The release runs at
-`008ef77` gave the same figures.
+measured it. Rows marked 1.2 are from the delivered design, release 1.2
+(layout run 33 with the ECOs of `eco/rev2` and `eco/rev3`), and its whole
+sign-off run at commit `aedb099` (runs/signoff-rev3.txt). The other rows
+are release 1.0's, from layout run 33 and its whole sign-off run at
+`c09df82`, which the release runs at `008ef77` repeated.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 0.9375 ns | sign-off +42.2 ps in the functional mode (estimate); flow's extraction +38.1 ps | sign-off slack |
-| Hold at the fast corner | 0 (at least +9.2 ps) | sign-off +11.0 ps in both modes (estimate); flow's extraction +12.1 ps | sign-off slack |
+| Core clock, setup at the slow corner | 0.9375 ns | 1.2: sign-off +14.8 ps in the functional mode (estimate); flow's extraction +2.5 ps | sign-off slack |
+| Hold at the fast corner | 0 (at least +9.2 ps) | 1.2: sign-off +10.4 ps in both modes (estimate); flow's extraction +11.8 ps | sign-off slack |
 | Firmware clock | 2.5 ns | met in both modes at every corner (estimate) | sign-off slack |
 | Sustained rate, weight-4 columns | 2.0 cycles per block | 2.0, also at WAIT_LIMIT 1 with readout and eviction running (`displace_rate`) | sign-off bench and goals |
 | Pass-through latency | constant, at most 4 | 3 on every beat | testbench check |
 | Update write-back | at most 6 cycles | 5 (units 0, 1), 6 (units 2, 3) | RTL assertion in the top |
-| Instances | about 48,000 planned | 56,093 synthesized cells (sign-off's count; 53,645 at trial synthesis) | sign-off size; runs/00-trial-synthesis.rst |
+| Instances | about 48,000 planned | 1.2: 56,647 synthesized cells (sign-off's count; 56,093 at release 1.0, 53,645 at trial synthesis) | sign-off size; runs/00-trial-synthesis.rst |
 | Outline | die at most 92,900 um2 | 92,846 um2 (430.92 x 215.46 um) | sign-off goals |
-| SLVT share | at most 35% | 5.5% routed | `make check-final` |
-| Starting utilization | 46% | 45.9% (48.9% routed) | floorplan, `make check-final` |
-| Port registers near the mean clock arrival | 5% of the period: clk 46.9 ps, fw_clk 125 ps | clk 25.4 ps (slow), fw_clk 7.2 ps | sign-off clocks |
+| SLVT share | at most 35% | 1.2: 5.4% routed | `make eco-check-final` |
+| Starting utilization | 46% | 45.9% (1.2: 49.2% routed) | floorplan, `make eco-check-final` |
+| Port registers near the mean clock arrival | 5% of the period: clk 46.9 ps, fw_clk 125 ps | 1.2: clk 25.8 ps (slow), fw_clk 8.3 ps | sign-off clocks |
 | Memory clocks near their registers (R9) | 20 ps | at most 9.7 ps | `make clock-report` |
-| Static IR drop | 2% on VDD and VSS | VDD 1.74% (11.0 mV), VSS 1.88% (11.9 mV) (estimate) | sign-off IR |
-| Power | (reported) | 131.7 mW on the workload at the slow corner (estimate; 112.8 mW of it is the memories' added power) | sign-off power |
-| Scan | 16 chains within 10% | 16 chains of 974 to 975 flops, shift simulation passes on the routed netlist | `make check-final`, `make scan-shift` |
-| Banned cells | none | none in 11 netlists and DEF files | `make check-layout-cells` |
-| Routing | no violation | 0 rule violations, 0 opens, 0 shorts | sign-off routing |
-| DRC, LVS | no class beyond a stock block's | both pass (DRC on 194 of 968 windows) | sign-off DRC and LVS |
-| Coverage | 90% lines and branches | 99.5% lines, 99.1% branches | sign-off coverage |
-| Mutants | 85% all, 70% control | 96.7% all (29 of 30), 85.0% control (17 of 20) | sign-off mutants |
-| Hand-off views | rebuilt from the committed files | LEF abstract, Liberty at SS, TT and FF and pin order equal to the committed ones (5 of 5) | sign-off rebuilt (`--only`) on run 33 at `ffbceac` |
+| Static IR drop | 2% on VDD and VSS | 1.2: VDD 1.74% (11.0 mV), VSS 1.88% (11.9 mV) (estimate) | sign-off IR |
+| Power | (reported) | 1.2: 132.0 mW on the workload at the slow corner (estimate; 112.8 mW of it is the memories' added power) | sign-off power |
+| Scan | 16 chains within 10% | 1.2: 16 chains of 974 to 1,071 flops, shift simulation passes on the routed netlist | `make eco-check-final`, `make eco-scan-shift` |
+| Banned cells | none | 1.2: none in 5 netlists and DEF files of the repair (11 at release 1.0) | `make eco-check-cells` |
+| Routing | no violation | 1.2: 0 rule violations, 0 opens, 0 shorts | sign-off routing |
+| DRC, LVS | no class beyond a stock block's | 1.2: both pass (DRC on 194 of 968 windows) | sign-off DRC and LVS |
+| Coverage | 90% lines and branches | 1.2: 99.5% lines, 99.1% branches | sign-off coverage |
+| Mutants | 85% all, 70% control | 1.2: 100% all (30 of 30), 85.0% control (17 of 20) | sign-off mutants |
+| Hand-off views | rebuilt from the committed files | 1.2: LEF abstract, Liberty at SS, TT and FF (`views/rev3/`) and pin order equal to the built ones (5 of 5) | sign-off rebuilt |
 | Timing model against flat timing | (reported) | port groups within -8.8 to +19.0 ps at SS and FF | `make abstract-timing`, doc/integration.rst section 12 |
 
 
@@ -59,67 +61,93 @@ their power is what Liberty and the added macro power state.
 
 ## Status
 
-**Release 1.1 (revision 2) is signed off: its whole run and its `--release`
-run both ended SIGNOFF PASS.** Revision 2 adds PENDING_LEVEL (0x014) and ID
-0x5844_5032 (doc/interface.rst, section 3.9; doc/spec.rst, section 6). It is
-made as a functional ECO on the routed database of release 1.0, which make
-rebuilds from the released files:
+**Release 1.2 is the delivered design.** Its whole sign-off run, `make signoff` from the build that make rebuilds, ended **SIGNOFF PASS**; its `--release` run has not been run yet and is open. It repairs five
+faults that releases 1.0 and 1.1 both carry. Four of them close a stripe
+with wrong parity while CLOSE is accepted, and the fifth loses a status bit:
 
-- the patches in `eco/rev2/` are applied to a copy of the released RTL and
-  bench, and the copy is synthesized again;
-- `eco/rev2.tcl` copies the fan-in cones of the changed registers into the
-  release database with every start cell locked: 415 gates, 6 flops and
-  381 tap buffers. It sweeps the 307 gates of the old read mux, and
-  stitches the new flops into the chains through delay cells;
-- `eco/spare_cells.tcl` adds 102 clusters of spare cells (918 cells,
-  about 1% of the instances). They are denser over the register block,
-  dispatch, spill, close and readout, and their list is in
-  doc/integration.rst, section 15.3;
-- the touched nets are rerouted, and repair on the extracted wires touches
-  only new cells.
+- a unit right behind a one-beat unit of the same column was accepted;
+- RELEASE and a unit's first beat in the same cycle were both taken;
+- a short unit with an odd number of blocks put the next block on busy
+  banks, and corrupted another slot's parity;
+- after a failed refill, OPEN let the old stripe's units into the new one;
+- a second REFILL after a failed one lost the units taken during the first,
+  while their columns stayed in the mask.
 
-`make rev2-signoff SIGNOFF_FLAGS='--record -j 10'` built it and ran the
-whole sign-off of `signoff/xdp_encoder_rev2.toml` beside the project's
-checks on the ECO database. The figures come from that run at commit
-`317f708` (runs/signoff-rev2.txt):
+The outcomes that the repair gives are in doc/interface.rst, sections 4 to
+8. The register map and ID are unchanged. The repair is a functional ECO on
+the routed database of release 1.1, and `make signoff` rebuilds it from a
+clean checkout: release 1.0's layout from the released files, the ECO of
+revision 2 (`eco/rev2/`), and then the repair:
+
+- the patches of `eco/rev2/` and `eco/rev3/` are applied to a copy of the
+  released RTL and bench, and the copy is synthesized again;
+- `eco/cone_match.py` finds the changed endpoints and the nets of release
+  1.1's routed netlist that the patch can read, by simulation, and proves
+  each reused net and each of five cut nets with an SMT solver;
+- `eco/functional.tcl` places the patch with every start cell locked
+  (653 gates, 112 flops that hold each slot's mask at REFILL on nine leaf
+  buffers of their own, 322 taps), sweeps 228 gates of the old logic,
+  stitches the new flops into chains 0 and 1 through delay cells, reroutes
+  the touched nets and repairs only new cells.
+
+Each fault has a test in the testbench's errors or spill_errors run that
+fails on release 1.1's RTL and passes on the repaired RTL (runs/rev3-eco.rst,
+section 2). `make signoff SIGNOFF_FLAGS='--record -j 14'` at commit
+`aedb099` built it and ran the whole sign-off of
+`signoff/xdp_encoder_rev3.toml` beside the project's checks
+(runs/signoff-rev3.txt):
 
 | Item | Goal | Result |
 |---|---|---|
 | Verdict | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks passed; not applicable: antenna, levels, faults, record (figures written by `--record`) |
 | Start cells moved | 0 | 0 |
-| Cells added | at most 1,800 | 1,759 |
-| Cells removed | at most 307 | 307 |
+| Cells added | at most 1,300 | 1,236 |
+| Cells removed | at most 228 | 228 |
 | Cells resized | (reported) | 0 start cells |
-| Nets rerouted | at most 2,582 | 2,357 |
-| Setup at SS | at least +37.2 ps | +43.5 ps (`pt_ready` into `u_ingress.u_pt_out.skid_count[2]`; release 1.0: +42.2) |
-| Hold at FF | at least +9.2 ps | +11.0 ps in both modes (release 1.0: +11.0) |
-| Coverage of the patched RTL | 90% lines and branches | 99.5% lines, 99.1% branches |
-| Mutants of the patched RTL | 85% all, 70% control | 100% all (30 of 30), 85% control (17 of 20) |
-| IR drop, power | 2%; (reported) | VDD 1.74%, VSS 1.88%; 131.8 mW (estimates) |
-| Hand-off views | rebuilt from the committed files | LEF, three Liberty models and release 1.0's pin order equal the built ones (5 of 5) |
-| Project checks | pass | banned cells 0 of 3,302,405 instances in 5 netlists and DEF files; scan shift 16 of 16 chains; four-state check 5,640 samples, 0 failures; floorplan and final checks pass; clock report passes |
+| Nets rerouted | at most 3,298 | 2,223 |
+| Setup at SS | at least 0 | +14.8 ps (`u_ingress.fifo_count[0]` into `u_parity_store.bank_addr[17]`; release 1.1: +43.5) |
+| Hold at FF | at least +9.2 ps | +10.4 ps in both modes (release 1.1: +11.0) |
+| Coverage of the repaired RTL | 90% lines and branches | 99.5% lines, 99.1% branches |
+| Mutants of the repaired RTL | 85% all, 70% control | 100% all (30 of 30), 85% control (17 of 20; 96, 97 and 106, release 1.1's survivors) |
+| IR drop, power | 2%; (reported) | VDD 1.74%, VSS 1.88%; 132.0 mW (estimates) |
+| Hand-off views | rebuilt from the committed files | LEF, three Liberty models (`views/rev3/`) and release 1.0's pin order equal the built ones (5 of 5) |
+| Project checks | pass | banned cells 0 of 3,299,457 instances in 5 netlists and DEF files; scan shift 16 of 16 chains; four-state check 5,640 samples, 0 failures; floorplan and final checks pass; clock report passes |
 
-Against release 1.0, the hand-off views keep the LEF abstract's size and
-pins and the pin order. Its obstructions differ inside the block, and the
-Liberty models change by up to 19.8 ps on the firmware port (doc/integration.rst,
-section 15). Chains 4 and 5 are three flops longer and no longer invert.
-The views that changed are committed in `views/rev2/`, and sign-off's
-rebuilt check compared them with the ECO's build. The record is
-runs/rev2-eco.rst, and the picture below shows the patch (red) and the
-spare cells (blue) on the block (`make rev2-picture`).
+![Release 1.2 ECO](doc/rev3_layout.png)
 
-![Revision 2 ECO](doc/rev2_layout.png)
+The picture shows the repair's patch (red) in the register block at the
+west edge, and release 1.1's spare cells (blue), which the repair does not
+use (`make rev3-picture`).
 
-The `--release` run of the ECO configuration (`signoff run
-signoff/xdp_encoder_rev2.toml --release -j 10`, from 21:53 UTC on the same
-build, 1 h 12 min) ended **SIGNOFF PASS**, 31 checks passed, not applicable:
-antenna, levels, faults (runs/signoff-rev2-release.txt). It ran in the main
-checkout, not in a fresh clone as release 1.0's did. Release 1.1 is the
-commit that adds this paragraph. Its design, views and scripts are those of
-`317f708`. The commits after it add the picture target (`make
-rev2-picture`) and change documents and records only.
+The `--release` run of `signoff/xdp_encoder_rev3.toml` on this build is
+not yet run, so release 1.2 is not released; it is the next work.
 
-Open for release 1.1:
+Open for release 1.2:
+
+- Setup margin: the repair puts one gate (the FAILED test of the head's
+  slot) into release 1.0's issue path, from the slot state into the bank
+  address registers. The flow reads +2.5 ps there and sign-off +14.8 ps,
+  and the Liberty model's `clk` minimum period is 935.0 ps against 937.5. The ECO's own setup goal
+  is therefore the limit, where release 1.1's was within 5 ps of release
+  1.0.
+- Bench weaknesses of the repair: the test of RELEASE against a first beat
+  sweeps one clock phase, the bank spacing's cost is not measured at the
+  port, and the failed-refill tests use one timing. Not tested: CLOSE one
+  or two edges after a first beat, RELEASE from FAILED while dropped units
+  drain, and a SLOTs_MASK write in FAILED while they drain
+  (runs/rev3-eco.rst, section 2).
+- Release 1.1's own open items below still hold for the parts of the layout
+  that the repair does not touch.
+
+**Release 1.1 (revision 2)** added PENDING_LEVEL (0x014) and ID 0x5844_5032
+by a functional ECO on release 1.0's routed database, with 918 spare cells
+(doc/integration.rst, section 15). Its whole run and its `--release` run
+at `317f708` and `5b75db8` both ended SIGNOFF PASS (runs/signoff-rev2.txt,
+runs/signoff-rev2-release.txt, runs/rev2-eco.rst): 0 start cells moved,
+1,759 added, 307 removed, 2,357 nets rerouted, setup +43.5 ps, hold
++11.0 ps. Its script `eco/rev2.tcl` is now `eco/functional.tcl`, which
+rebuilds the same DEF, and `make rev2-signoff` still signs it off alone,
+outside `make signoff` and CI. Open for release 1.1:
 
 - The ECO loses 3 to 5 ps of the flow's setup figure on release 1.0's own
   worst path (`pt_ready` into `u_ingress.u_pt_out.skid_count[2]`). New
@@ -252,7 +280,9 @@ Open items (the first in signoff/pending):
 ## Build and test
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, bench, coverage and mutant checks, the cell-list self-test,
+command's lock, design, bench, coverage and mutant checks on the released
+RTL, its lock, design and bench checks on the RTL and bench of revision 3
+(the delivered design), the cell-list self-test,
 synthesis and the layout through placement, the banned-cell check on every
 netlist and DEF, the floorplan and scan checks, the four-state reset check,
 the equivalence proof of the placed netlist against the RTL, and the early
@@ -263,8 +293,9 @@ sign-off of the placed DEF. It ends with a line `N passed, N failed`.
 | `make synth` | synthesized netlist in `build/xdp_encoder/synth/` |
 | `make place` | floorplan, power grid and placement databases |
 | `make groute` | global route and congestion map |
-| `make finish` | clock tree, routing, hold ECO, final DEF, netlist and GDS |
-| `make signoff` | the whole sign-off run beside the project's own checks (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv) |
+| `make finish` | release 1.0: clock tree, routing, hold ECO, final DEF, netlist and GDS |
+| `make signoff` | the delivered design from a clean checkout: release 1.0's layout, the ECOs of revisions 2 and 3, their final DEF, netlist, GDS and views, then the whole sign-off run of `signoff/xdp_encoder_rev3.toml` beside the project's own checks (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv) |
+| `make base-signoff` | release 1.0's own sign-off, of `signoff/xdp_encoder.toml` |
 | `make views` | hand-off views of the routed block in `build/xdp_encoder/views/` (doc/integration.rst, section 2) |
 | `make commit-views` | copies the views that are committed into `views/`, after a change of the layout |
 | `make abstract-timing` | each port group's slack at SS and FF on the timing model and flat (needs a whole sign-off run's extraction) |
@@ -275,6 +306,9 @@ sign-off of the placed DEF. It ends with a line `N passed, N failed`.
 | `make rev2-views` | hand-off views of release 1.1 in `build/rev2/views/`; `make rev2-commit-views` copies those that changed into `views/rev2/` |
 | `make rev2-signoff` | the whole sign-off of `signoff/xdp_encoder_rev2.toml` beside the project's checks on the ECO database |
 | `make rev2-picture` | the picture of the ECO's patch and spare cells, `doc/rev2_layout.png` |
+| `make rev3-finish` | the repair: the RTL with both ECOs' patches synthesized, the ECO on release 1.1's routed database, final DEF, netlist and GDS in `build/rev3/` |
+| `make rev3-views` | hand-off views of the repair in `build/rev3/views/`; `make rev3-commit-views` copies those that changed into `views/rev3/` |
+| `make rev3-picture` | the picture of the repair's patch, `doc/rev3_layout.png` |
 | `make ci` | every landing check |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
@@ -285,7 +319,9 @@ committed files and the installed tools.
 The project needs the sign-off command `signoff`, whose verdict is the
 project's sign-off, and the synthesis, layout, simulation and equivalence
 tools listed with their versions in [tools/README.rst](tools/README.rst).
-Open tools draw the pictures and merge the GDS (KLayout, OpenROAD).
+Open tools draw the pictures and merge the GDS (KLayout, OpenROAD), and
+an SMT solver (z3, the Debian package of that name) proves the nets that
+the revision 3 ECO reuses.
 
 ## Documents
 
@@ -298,3 +334,4 @@ Open tools draw the pictures and merge the GDS (KLayout, OpenROAD).
 | [doc/integration.rst](doc/integration.rst) | hand-off datasheet for the controller's top: views, pins, budgets, clocks, resets, scan, power, exceptions and abstract timing |
 | [runs/runs.rst](runs/runs.rst) | layout runs and their records |
 | [runs/rev2-eco.rst](runs/rev2-eco.rst) | record of the revision 2 ECO (release 1.1) |
+| [runs/rev3-eco.rst](runs/rev3-eco.rst) | record of the revision 3 ECO, the repair of five faults |
