@@ -253,4 +253,11 @@ Hold at FF         +9.2   release 1.0's first signed-off figure
   132.0 mW, coverage 99.5% and 99.1%, mutants 30 of 30 and 17 of 20. The
   project's checks passed beside it (runs/signoff-rev3.txt).
 
-The ``--release`` run of this build is not yet run.
+Then ``make signoff SIGNOFF_FLAGS='--release -j 14'`` at ``caeda4a``
+(2026-12-23, 14:28 to 15:27 UTC) found the build current, rebuilt nothing
+and ended **SIGNOFF PASS**: 31 checks passed, not applicable antenna,
+levels and faults. Its record check passed 16 of 16 items against the
+figures that the ``aedb099`` run wrote, and the frozen figures were the
+same (0 moved, 1,236 added, 228 removed, 0 resized, 2,223 nets rerouted).
+Mutants left the same three survivors. The project's checks passed beside
+it (runs/signoff-rev3-release.txt). Release 1.2 is ``caeda4a``.

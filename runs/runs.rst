@@ -202,8 +202,8 @@ Run   Record                                           Decision
                                                        setup +43.5 ps, hold +11.0 ps; whole run
                                                        SIGNOFF PASS, --release SIGNOFF PASS
 R3    Release 1.2 ECO on release 1.1's database        repair of five faults (rev3-eco.rst): 1,236
-      (rev3-eco.rst)                                   added, 228 removed, 0 moved, 2,276 nets
+      (rev3-eco.rst)                                   added, 228 removed, 0 moved, 2,223 nets
                                                        rerouted, setup +14.8 ps, hold +10.4 ps;
                                                        whole run SIGNOFF PASS at ``aedb099``,
-                                                       --release not yet run
+                                                       --release SIGNOFF PASS at ``caeda4a``
 ====  ===============================================  ===============================================

@@ -25,7 +25,8 @@ registers are blue and lane 1's orange.
 Targets against measured results are listed below, each with the run that
 measured it. Rows marked 1.2 are from the delivered design, release 1.2
 (layout run 33 with the ECOs of `eco/rev2` and `eco/rev3`), and its whole
-sign-off run at commit `aedb099` (runs/signoff-rev3.txt). The other rows
+sign-off run at commit `aedb099` (runs/signoff-rev3.txt), which its
+`--release` run at `caeda4a` repeated (runs/signoff-rev3-release.txt). The other rows
 are release 1.0's, from layout run 33 and its whole sign-off run at
 `c09df82`, which the release runs at `008ef77` repeated.
 
@@ -61,7 +62,7 @@ their power is what Liberty and the added macro power state.
 
 ## Status
 
-**Release 1.2 is the delivered design.** Its whole sign-off run, `make signoff` from the build that make rebuilds, ended **SIGNOFF PASS**; its `--release` run has not been run yet and is open. It repairs five
+**Release 1.2 is the delivered design.** Its whole sign-off run, `make signoff` from the build that make rebuilds, ended **SIGNOFF PASS**, and so did its `--release` run. It repairs five
 faults that releases 1.0 and 1.1 both carry. Four of them close a stripe
 with wrong parity while CLOSE is accepted, and the fifth loses a status bit:
 
@@ -119,8 +120,16 @@ The picture shows the repair's patch (red) in the register block at the
 west edge, and release 1.1's spare cells (blue), which the repair does not
 use (`make rev3-picture`).
 
-The `--release` run of `signoff/xdp_encoder_rev3.toml` on this build is
-not yet run, so release 1.2 is not released; it is the next work.
+**Release 1.2 is commit `caeda4a`.** There, `make signoff
+SIGNOFF_FLAGS='--release -j 14'` found every level of the build current
+(nothing was rebuilt) and ended **SIGNOFF PASS** in 59 minutes, with 31
+checks passed and antenna, levels and faults not applicable
+(runs/signoff-rev3-release.txt). Its record check passed 16 of 16 items
+against the whole run's figures in runs/signoff.csv, so every figure above
+is also the release run's; the frozen figures (0 moved, 1,236 added, 228
+removed, 0 resized, 2,223 nets rerouted) were the same as well. The
+project's checks passed beside it. Commits after `caeda4a` change only
+documents and records.
 
 Open for release 1.2:
 
