@@ -497,9 +497,10 @@ rev2-signoff: rev2-finish rev2-views
 	$(MAKE) --no-print-directory eco-signoff-run ECO_REV=rev2 ECO_AS_BUILT="$(REV2_AS_BUILT)"
 
 # The delivered design: release 1.0's build, the ECO of revision 2 and the
-# repair of revision 3 on it, from a clean checkout to GDS and views
+# repair of revision 3 on it, from a clean checkout to GDS and views.
+# Release 1.1's final DEF is the frozen check's start, so it is built too.
 .PHONY: signoff
-signoff: rev3-finish rev3-views
+signoff: rev2-finish rev3-finish rev3-views
 	$(MAKE) --no-print-directory eco-signoff-run ECO_REV=rev3 ECO_AS_BUILT="$(REV3_AS_BUILT)"
 
 # Pictures of the ECOs for the README: the patch red, the spare cells blue
