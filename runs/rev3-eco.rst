@@ -260,4 +260,26 @@ levels and faults. Its record check passed 16 of 16 items against the
 figures that the ``aedb099`` run wrote, and the frozen figures were the
 same (0 moved, 1,236 added, 228 removed, 0 resized, 2,223 nets rerouted).
 Mutants left the same three survivors. The project's checks passed beside
-it (runs/signoff-rev3-release.txt). Release 1.2 is ``caeda4a``.
+it (runs/signoff-rev3-release.txt).
+
+The main checkout's build had been kept from earlier work, so the release
+run was repeated from a fresh clone with an empty build folder:
+
+- Fresh clone of ``c8bf211`` (15:45 to 16:53 UTC): **SIGNOFF FAIL**, 29
+  passed, failed frozen and goals. ``frozen.start: there is no file
+  build/rev2/final/xdp_encoder.def``. The goals check then had no
+  ``cells_moved``, ``cells_added``, ``cells_removed`` or ``nets_rerouted``
+  figure. ``make signoff`` built release 1.1's database, which the repair
+  starts from, but not its final DEF, which the frozen check compares with.
+  Every other check passed, and the repaired DEF equalled the main
+  checkout's. ``4110501`` adds ``rev2-finish`` to the prerequisites of
+  ``make signoff``; in that clone it built the DEF in 23 s, equal to the
+  main checkout's.
+- Fresh clone of ``4110501`` (17:28 to 18:36 UTC, build and run):
+  **SIGNOFF PASS**, 31 passed, not applicable antenna, levels and faults.
+  Record 16 of 16, the same frozen figures, the same three surviving
+  mutants, and a repaired DEF equal byte for byte to the main checkout's.
+  The project's checks passed beside it
+  (runs/signoff-rev3-release-clone.txt).
+
+Release 1.2 is ``4110501``.

@@ -205,5 +205,6 @@ R3    Release 1.2 ECO on release 1.1's database        repair of five faults (re
       (rev3-eco.rst)                                   added, 228 removed, 0 moved, 2,223 nets
                                                        rerouted, setup +14.8 ps, hold +10.4 ps;
                                                        whole run SIGNOFF PASS at ``aedb099``,
-                                                       --release SIGNOFF PASS at ``caeda4a``
+                                                       --release SIGNOFF PASS from a fresh clone
+                                                       of ``4110501``
 ====  ===============================================  ===============================================

@@ -26,7 +26,8 @@ Targets against measured results are listed below, each with the run that
 measured it. Rows marked 1.2 are from the delivered design, release 1.2
 (layout run 33 with the ECOs of `eco/rev2` and `eco/rev3`), and its whole
 sign-off run at commit `aedb099` (runs/signoff-rev3.txt), which its
-`--release` run at `caeda4a` repeated (runs/signoff-rev3-release.txt). The other rows
+`--release` run from a fresh clone of `4110501` repeated
+(runs/signoff-rev3-release-clone.txt). The other rows
 are release 1.0's, from layout run 33 and its whole sign-off run at
 `c09df82`, which the release runs at `008ef77` repeated.
 
@@ -120,16 +121,25 @@ The picture shows the repair's patch (red) in the register block at the
 west edge, and release 1.1's spare cells (blue), which the repair does not
 use (`make rev3-picture`).
 
-**Release 1.2 is commit `caeda4a`.** There, `make signoff
-SIGNOFF_FLAGS='--release -j 14'` found every level of the build current
-(nothing was rebuilt) and ended **SIGNOFF PASS** in 59 minutes, with 31
-checks passed and antenna, levels and faults not applicable
-(runs/signoff-rev3-release.txt). Its record check passed 16 of 16 items
-against the whole run's figures in runs/signoff.csv, so every figure above
-is also the release run's; the frozen figures (0 moved, 1,236 added, 228
-removed, 0 resized, 2,223 nets rerouted) were the same as well. The
-project's checks passed beside it. Commits after `caeda4a` change only
-documents and records.
+**Release 1.2 is commit `4110501`.** In a fresh clone of that commit with
+an empty build folder, `make signoff SIGNOFF_FLAGS='--release -j 14'`
+rebuilt every level (release 1.0, the revision 2 ECO and the repair) and
+ended **SIGNOFF PASS** in 68 minutes in all, with 31 checks passed and
+antenna, levels and faults not applicable
+(runs/signoff-rev3-release-clone.txt). The repaired layout's DEF equals
+the one of the main checkout's build byte for byte. The record check
+passed 16 of 16 items against the whole run's figures in
+runs/signoff.csv, so every figure above is also the release run's; the
+frozen figures (0 moved, 1,236 added, 228 removed, 0 resized, 2,223 nets
+rerouted) were the same as well. The project's checks passed beside it,
+and clean-clone CI passed 12 of 12 at `4110501`.
+
+Two runs came before it (runs/rev3-eco.rst, section 6). At `caeda4a`,
+the `--release` run on the main checkout's build passed as well
+(runs/signoff-rev3-release.txt). A fresh clone of `c8bf211` failed frozen
+and goals, because `make signoff` did not build release 1.1's final DEF,
+the frozen check's start, and only the main checkout's build held it.
+`4110501` makes `make signoff` build it.
 
 Open for release 1.2:
 
